@@ -1,0 +1,177 @@
+..
+   ==========================================================================
+   design_review.rst : review findings of the plan and their cover
+   ==========================================================================
+
+=========================
+Vigor-MFE design review
+=========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below gives the failing case, its severity, the fix now
+in the plan or the reason for none, and the test or run that covers it. Runs
+are named by their bench plusarg (``test=NAME``). Findings 17 to 22 come
+from a second review of the plan.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Clock groups between the asynchronous clocks act as full false paths,
+       so the Gray pointers, FIFO words and time snapshot are left untimed.
+     - Serious
+     - No clock groups. Each crossing gets set_max_delay
+       -ignore_clock_latency and set_false_path -hold.
+     - Sign-off checks constrained and exceptions in func.
+   * - 2
+     - A sub-channel table written by configuration switches at decode time,
+       so queued frames are coded with a later table and a resized
+       sub-channel overwrites its neighbour.
+     - Serious
+     - The slot holds each stream's SCID, SAD, TPL and length, and the
+       encoder loads the table from the released frame at its start.
+     - test=reconfig, every CIF against the model.
+   * - 3
+     - A reset of one domain cuts packets between domains: bytes accepted
+       into a FIFO side in reset are lost, and a reply is cut in half.
+     - Serious
+     - edi_tready is low while either FIFO side is in reset, writers drop
+       the rest of a packet, readers wait for a packet start, and
+       vigor_reply_tx sends a reply only when it holds all of it.
+     - The reset runs, each reset alone mid-fragment and mid-reply with a
+       port access in the first cycle after it.
+   * - 4
+     - Configuration shares the data FIFO, so with invalid time or a far
+       frame the slots fill, edi_tready falls and no configuration packet
+       gets through to repair the cause.
+     - Serious
+     - Configuration has its own FIFO, data that finds no room is dropped
+       and counted, admission needs valid time and a release time within
+       192 ms, and NET_DELAY is limited.
+     - test=errors, with local time invalid and then set while fragments
+       keep arriving.
+   * - 5
+     - Yosys clockgate ties the gate's test enable low, so registers behind
+       gates see no scan_clk edge in shift.
+     - Serious
+     - Every gate is instantiated through vigor_clock_gate with SCE on
+       scan_en.
+     - Scan shift simulation through every chain on the final netlist.
+   * - 6
+     - A lost or late frame leaves the interleaver one frame behind, so 16
+       CIFs differ from every other transmitter.
+     - Serious
+     - vigor_release codes a muted frame when the next frame is not
+       buffered 24 ms after the last release.
+     - test=mute, the 16 CIFs after the missing frame.
+   * - 7
+     - The default clock tree misses the 2.7 ns insertion cap from a
+       south-edge pin to sinks 3.6 mm away.
+     - Serious
+     - Metal5 trunk with a double-width rule, a matching clock-wire model,
+       a level-by-level budget and the macro branch off the trunk.
+     - Insertion-delay and skew-schedule scripts on the routed layout.
+   * - 8
+     - A drive-1 clock gate on a 64-bit read register gives about 1.1 ns of
+       clock slew at the slow corner.
+     - Serious
+     - At most six pins a gate on a short net, or a buffer after the gate.
+       Read registers have one gate a byte beside the DOUT pins.
+     - Sign-off checks clocks and electrical.
+   * - 9
+     - Shift mode times functional crossings as scan_clk hold paths between
+       trees of different latency.
+     - Minor
+     - The three trees are built to about the same latency, with scan_clk
+       balanced to their muxes.
+     - Sign-off slack in shift.
+   * - 10
+     - Each mode leaves the other mode's ports unconstrained.
+     - Minor
+     - In func the scan ports have a false path with its reason, and in
+       shift every port is timed against scan_clk at 10 ns.
+     - Sign-off check constrained in both modes.
+   * - 11
+     - A damaged duplicate fragment, flagged by edi_tuser at its end,
+       overwrites a good copy.
+     - Minor
+     - A fragment is written only while its map bit is clear, and the bit
+       is set at a clean end.
+     - test=fragments, duplicate flagged by edi_tuser.
+   * - 12
+     - The last fragment of an unprotected packet lands at Findex times its
+       own Plen.
+     - Minor
+     - The stride is the Plen of a non-final fragment.
+     - test=fragments, FEC off with a short last fragment.
+   * - 13
+     - A pass over the sent bytes alone gives wrong syndromes when RSk is
+       below 207.
+     - Minor
+     - Every pass runs all 255 positions with zeros at RSk to 206.
+     - test=fragments, RSk below 207 with erasures.
+   * - 14
+     - The outline figures mixed die and core.
+     - Minor
+     - Core about 3,710 x 2,475 um, die about 3,780 x 2,520 um, set at RTL
+       freeze.
+     - Floorplan check in CI.
+   * - 15
+     - The macro hold figure was the address pin's, not the data pins'.
+     - Minor
+     - The macro clocks are scheduled at least 1.1 ns early.
+     - Sign-off hold at both corners and the hold-buffer area script.
+   * - 16
+     - The CIF budget of 4.6 ns is 39.6% of core_clk.
+     - Minor
+     - The SDC uses 4.65 ns, which meets both.
+     - Sign-off check sdc.
+   * - 17
+     - A network delay raised during traffic makes the buffered next frame
+       miss its 24 ms deadline, so it is muted and every later frame too,
+       or coded as well and the interleaver advances twice.
+     - Serious
+     - A muted frame is coded only when the next frame is not buffered. A
+       buffered next frame is waited for past the deadline.
+     - test=mute, delay raised by 1 ms with frames queued.
+   * - 18
+     - The CIF port does not show which CIF starts a transmission frame, so
+       two sites group their CIFs differently after a reset.
+     - Serious
+     - cif_phase[1:0] carries the frame count modulo 4 on every word of an
+       output frame, muted frames included.
+     - Every run checks cif_phase against the model.
+   * - 19
+     - A reset of one domain clears registers of another domain
+       asynchronously, near its clock edge.
+     - Serious
+     - The other domain's reset is brought in through a synchronizer and
+       applied synchronously. The minimum reset length covers the delay.
+     - The reset runs, resets at every cycle offset of a transfer between
+       clocks.
+   * - 20
+     - Interleaving by CIF position, not by sub-channel, damages 15 frames
+       of a sub-channel that moves to another address.
+     - Serious
+     - Not fixed. The interleaver still delays bits by CIF position, so a
+       move of a sub-channel corrupts its next 15 frames.
+     - None yet. Listed as open.
+   * - 21
+     - A packet delivered twice takes a second slot, and both copies fall
+       due together.
+     - Serious
+     - A frame with the count and timestamp of a buffered frame is dropped
+       and counted.
+     - test=errors, a duplicated packet.
+   * - 22
+     - A final fragment that arrives first cannot be placed, since the
+       stride is not yet known.
+     - Serious
+     - The final fragment is placed to end at the store's last byte.
+     - test=fragments, final fragment sent first.

@@ -1,0 +1,243 @@
+..
+   ==========================================================================
+   plan.rst : Vigor-MFE specification, floorplan and clocking
+   ==========================================================================
+
+=================================
+Vigor-MFE specification
+=================================
+
+1 Design
+========
+
+Vigor-MFE is the EDI-to-CIF front end of a DAB/DAB+ SFN exciter chip. It
+takes EDI packets from the chip's Ethernet MAC, rebuilds the protected AF
+packets that carry ETI frames, holds each frame until its timestamp plus the
+configured network delay, and sends the coded CIF of each frame to the OFDM
+modulator. Every transmitter of the network does the same with the same
+frames, so all of them send the same CIF at the same time.
+
+The block is one flat level, ``vigor_mfe``, in IHP SG13G2 at 86.016 MHz
+(core_clk, 11.625 ns), with nine single-port SRAM macros and about 32,000
+placed cells. The ports, packet formats, registers and the outcome of every
+conflict are given in the interface document. The ports and buses of each
+unit are in the units document.
+
+The units are listed in data flow order in the next table.
+
+.. table:: Units
+
+   ======================== ========= =======================================================
+   Unit                     Clock     Function
+   ======================== ========= =======================================================
+   vigor_edi_rx             net_clk   Classifies packets, checks PFT headers, packs bytes
+                                      into store words, feeds the data and config FIFOs
+   vigor_cdc_fifo           both      Gray-pointer FIFOs u_edi_fifo, u_config_fifo and
+                                      u_reply_fifo
+   vigor_frag_store         core_clk  Fragment stores FS0 and FS1, fragment map, packet close
+   vigor_rs_decoder         core_clk  RS(255,207) erasure decoding in LANES lanes, AF readout
+   vigor_tag_decoder        core_clk  AF and TAG parsing, slot writing, admission
+   vigor_release_buffer     core_clk  Eight 768-word slots in RB0 to RB2, slot descriptors
+   vigor_local_time         ref_clk   Seconds and ticks, pps, snapshot to core_clk
+   vigor_release            core_clk  Release in frame count order, muted frames
+   vigor_encoder            core_clk  Energy dispersal, convolutional code, puncturing,
+                                      sub-channel table
+   vigor_time_interleaver   core_clk  Sixteen delay classes in TI0 to TI3
+   vigor_cif_tx             core_clk  CIF port register slice
+   vigor_config             core_clk  Configuration requests, registers, counters
+   vigor_reply_tx           net_clk   Replies on the return stream, whole or not at all
+   ======================== ========= =======================================================
+
+2 Normal operation
+==================
+
+The MAC sends each EDI packet as bytes on edi_tdata. vigor_edi_rx checks the
+PFT header and writes the fragment into u_edi_fifo as a header word, data
+words in store byte lanes, and a trailer word. On the core side,
+vigor_frag_store writes each fragment at its place in the store of its Pseq
+and marks it received at a clean end. When all fragments are in, or a newer
+packet begins, or 48.8 ms have passed, the store is closed and handed to the
+decoder while the other store fills.
+
+vigor_rs_decoder reads each codeword of the closed packet from the store,
+counts its erasures, computes the syndromes in LANES lanes, builds the
+erasure locator and evaluator, and writes each corrected byte back. It then
+reads the AF packet out in order to vigor_tag_decoder, which checks the AF
+header and CRC, parses the TAG items, and writes the ETI frame into a free
+slot of the release buffer. The frame is admitted once its CRC and release
+time pass.
+
+vigor_release compares the release time of the next frame, its timestamp
+plus NET_DELAY, with local time from vigor_local_time, and starts the
+encoder on it when the time has passed. The encoder loads the 64-entry
+sub-channel table from the frame's stream list, codes the FIC and each
+sub-channel, and passes the CIF to the time interleaver, which delays each
+bit by 0 to 15 frames. vigor_cif_tx drives the CIF port.
+
+Configuration requests arrive in-band as "CF" packets through their own FIFO,
+so they never wait behind data, and each request gets one reply on the
+return stream.
+
+3 Clocks and modes
+==================
+
+The four clocks are created on the ports of the same names. Setup
+uncertainty is 3% of each period, and hold uncertainty is 50 ps.
+
+.. table:: Clocks
+
+   ========== =========== ================== ============== ============================
+   Clock      Period (ns) Setup margin (ns)  Source         Domain
+   ========== =========== ================== ============== ============================
+   core_clk   11.625      0.349              chip pad       macros and most logic
+   net_clk    8.000       0.240              MAC            parser, FIFO write sides,
+                                                            reply transmitter
+   ref_clk    61.035      1.831              GNSS-locked    local time
+   scan_clk   40.000      1.200              tester         every register in shift
+   ========== =========== ================== ============== ============================
+
+In the func mode test_mode and scan_en are 0. In the shift mode both are 1,
+and scan_clk reaches every register through the clock muxes at the three
+roots. Clock gates pass the clock while scan_en is high. Functional paths,
+crossings included, are also timed in shift, since the scan flop's data
+checks do not depend on its enable.
+
+No clock groups are declared, because a group would remove the bounds on
+the crossings. Every crossing is bounded by set_max_delay with
+-ignore_clock_latency and released from hold checks, at 8.0 ns between
+net_clk and core_clk and at 11.625 ns between ref_clk and core_clk.
+
+4 Resets
+========
+
+Each domain has its own asynchronous, active-low reset input, released
+through a two-stage synchronizer. Test mode holds every internal reset
+released. Where two domains share logic (the FIFO sides and the local time
+handshake), each domain sees the other's reset through a synchronizer and
+applies it synchronously, on assertion as well as release. A reset of one
+domain therefore never changes live logic in another asynchronously.
+
+The minimum reset length is 1 us on every reset input. That is 16 ref_clk
+cycles, 86 core_clk cycles and 125 net_clk cycles. A peer domain needs at
+most three of its own cycles (under 200 ns on ref_clk) to see a reset
+through its synchronizer, so 1 us leaves a margin of five. The effect of
+each reset alone is given in the interface document, section 2.
+
+5 Memories
+==========
+
+The macro instances are listed in the next table. Read data is registered at
+the macro pins by the wrapper, and all logic on it waits a cycle.
+
+.. table:: Memories
+
+   ============ ================================== ================================ =========
+   Instance     Macro                              Use                              Words
+   ============ ================================== ================================ =========
+   FS0, FS1     RM_IHPSG13_1P_1024x64_c2_bm_bist   One packet each, 32 codewords    1,020
+   RB0 to RB2   RM_IHPSG13_1P_2048x64_c2_bm_bist   Eight 768-word frame slots       6,144
+   TI0 to TI3   RM_IHPSG13_1P_2048x64_c2_bm_bist   Sixteen delay classes            6,480
+   ============ ================================== ================================ =========
+
+A fragment store holds 8,192 bytes. The largest protected packet is 32 rows
+of 255 bytes (8,160 bytes), which carries at most 32 x 207 = 6,624 AF bytes.
+A slot of 768 words (6 KiB) holds a 96-byte FIC in 12 words, a header of 2
+words, 64 stream descriptors, and 690 words (5,520 bytes) of stream data,
+more than the 5,184 bytes of the least protected full CIF (EEP 4-A, rate
+3/4). Eight slots hold 192 ms of frames.
+
+Class k of the interleaver holds d(k) x 54 words, since each class has 3,456
+bits a frame. The sixteen delays add up to 120 frames, so the rings take
+6,480 words. Classes are paired so that each macro holds delays that add up
+to 30 frames, 1,620 of its 2,048 words.
+
+6 Sizes and timing budget
+=========================
+
+Each read of a 2048-word macro spends about 9.15 ns of the 11.625 ns period
+inside the macro at the slow corner. The path from the macro clock to the
+read register is budgeted in the next table, with 5% OCV.
+
+.. table:: Macro read budget
+
+   ============================================================ ========
+   Item                                                         ns
+   ============================================================ ========
+   Period                                                       11.625
+   Setup uncertainty                                            -0.349
+   Macro clock to output, 9.15 ns with 5% derate                -9.61
+   Wire to the read register and its setup                      -0.35
+   Margin with equal clock latency                              1.10
+   Margin with macro clocks 1.1 ns ahead of the registers       2.25
+   ============================================================ ========
+
+Two loops are fixed to one cycle. The Horner step of each evaluator lane is
+one general GF(256) multiply and one XOR, register to register. The
+interleaver's address issue is a 13-bit base plus a pointer, a compare with
+the ring's end and a select of zero or the pointer plus one. Both must close
+at the slow corner with scan flops, OCV and uncertainty included. No
+multicycle path is used.
+
+A codeword with 48 erasures needs 48 syndromes of 255 Horner steps. With one
+store byte a cycle broadcast to LANES lanes that is 12,240 / LANES cycles,
+plus about 2,300 steps to build the locator and 3,500 for the Forney values,
+also shared across the lanes. The bound of 24,000 / LANES cycles a codeword
+(6,000 at four lanes) leaves room for the store's read latency and the
+write-back of 48 bytes. At most 32 codewords a packet, one packet per 24 ms
+(2.06 million cycles), the decoder is busy about 10% of the time.
+
+The release latency budget is 5 core_clk cycles: the comparison is
+registered in the first, the read address of word 0 in the second, the macro
+reads in the third, and its read register holds the word in the fourth.
+
+7 Floorplan
+===========
+
+The outline is a 3:2 rectangle at 52% utilization, counting cells and
+macros over the core. The nine macros take 3.97 mm2 (seven of 784.48 x
+626.7 um and two of 784.48 x 336.46 um), and the standard cells were
+estimated at 0.8 mm2, which gives a core of about 9.17 mm2 (3,710 x 2,475
+um) and a die of about 3,780 x 2,520 um. The exact outline is set from the
+measured cell area at RTL freeze.
+
+The macros stand in two rows along the north and south edges with their
+pins facing a central channel, and data flows from west to east along it.
+RB0, RB1, TI0 and TI1 are in the north row (orientation R0, pins south),
+and RB2, TI2 and TI3 in the south row (MX, pins north). FS0 and FS1 face
+each other at the west end of the channel, next to the net_clk logic. Halos
+are 40 um.
+
+EDI, the return stream, net_clk and net_rst_n are on the west edge within
+the channel's height. The CIF port is on the east edge within the channel.
+core_clk enters the south edge near the middle of the die's width, and
+ref_clk, ref_rst_n, core_rst_n, pps and the scan ports share the open slot
+of the south row between RB2 and TI2. Signals route on Metal1 to Metal5.
+The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the chip and
+no block shape uses it.
+
+8 Clock trees and skew schedule
+===============================
+
+Insertion delay is at most 2.7 ns on every clock at the slow corner, and
+flops outside the skew schedule lie within 0.6 ns of each other. The farthest
+core_clk sinks are about 3.6 mm of wire from the pin, so the core_clk trunk
+runs on Metal5 with a double-width, double-spacing rule and a matching
+clock-wire model in the tree builder. The tree is budgeted level by level:
+test mux, trunk, one buffer level, gate, and a buffer after the gate. Fanout
+is at most 8 at every level.
+
+The only scheduled group is the macro clocks. A macro's data and mask pins
+need 1.05 to 1.11 ns of hold at the slow corner, so the nine macro clock
+pins branch off the trunk ahead of the buffer levels and arrive at least
+1.1 ns before the core_clk registers. That removes most hold repair on
+macro inputs and gives each read about 1 ns more. The skew schedule lists
+each group, its offset and the paths that need it. Each group's achieved
+latency must lie within 150 ps of its scheduled value at the slow corner.
+
+9 Power
+=======
+
+Standard-cell rails on Metal1 connect to vertical TopMetal1 straps, and
+horizontal Metal5 straps cross each macro's Metal4 supply pins (VDD,
+VDDARRAY, VSS). The block's supply pins are the TopMetal1 straps, which the
+chip joins from TopMetal2. Static IR drop must stay within 3% on each rail.

@@ -1,0 +1,298 @@
+..
+   ==========================================================================
+   units.rst : Vigor-MFE unit boundaries and internal buses
+   ==========================================================================
+
+=========================
+Vigor-MFE units
+=========================
+
+This document fixes the ports of each unit of ``vigor_mfe`` and the formats
+of the buses between them. Port and register behaviour at the block's edge is
+in the interface document. All internal buses use valid/ready handshakes
+unless stated, with a transfer in a cycle where both are high. Every unit has
+``clk`` and an active-low ``rst_n`` of its domain, asserted asynchronously and
+released synchronously by ``vigor_reset_sync``. Event outputs are one-cycle
+pulses that ``vigor_config`` counts. Widths are in brackets.
+
+1 Wrappers
+==========
+
+The wrappers hold every cell that is not inferred.
+
+.. table:: Wrappers
+
+   ==================== ======================================================================
+   Module               Ports
+   ==================== ======================================================================
+   vigor_clock_gate     clk, enable, scan_en, gclk. Holds one sg13g2_slgcp_1 (GATE = enable,
+                        SCE = scan_en).
+   vigor_clock_mux      clk_func, clk_scan, test_mode, clk_out. test_mode high selects
+                        clk_scan. Holds one sg13g2_mux2_1 so that the tree starts at a
+                        known cell.
+   vigor_sync           clk, rst_n, d, q. Two flops, parameter WIDTH (default 1), reset value
+                        parameter RESET_VALUE (default 0).
+   vigor_reset_sync     clk, rst_n_in (raw), test_mode, rst_n_out. Asserts asynchronously,
+                        releases after two clk edges, and is held released in test mode.
+   vigor_sram_1024x64   clk, rst_n, scan_en, req, we, addr [9:0], wdata [63:0], bmask [7:0] (byte
+                        write enables), rdata [63:0], rvalid. One macro
+                        RM_IHPSG13_1P_1024x64_c2_bm_bist and a 64-bit read register behind
+                        eight vigor_clock_gate cells, one a byte. A read issued with req high
+                        and we low in cycle t gives rdata and rvalid high in cycle t + 2.
+                        rdata holds until the next read. A_DLY is 1, BIST pins are inactive.
+   vigor_sram_2048x64   The same with addr [10:0] and RM_IHPSG13_1P_2048x64_c2_bm_bist.
+   ==================== ======================================================================
+
+2 Net domain
+============
+
+2.1 vigor_edi_rx
+----------------
+
+Ports: clk (net_clk), rst_n, edi_tdata [7:0], edi_tvalid, edi_tlast,
+edi_tuser, edi_tready, data_wr_valid, data_wr_word [73:0], data_wr_ready,
+data_in_reset, cfg_wr_valid, cfg_wr_word [10:0], cfg_wr_ready,
+cfg_in_reset, event_gray [19:0].
+
+edi_tready is the inverse of (data_in_reset or cfg_in_reset), both outputs of
+the FIFOs' write sides. The unit checks the PFT header, then writes the
+fragment into u_edi_fifo as one header word, data words and one trailer
+word. It may hold up to 16 bytes to build the header word. A FIFO word is
+written only when data_wr_ready is high. When a word finds no room, the rest
+of the packet is dropped (RX_NO_ROOM) and no trailer is written.
+
+.. table:: Data FIFO word, data_wr_word [73:0]
+
+   ========= ================================================================
+   Bits      Content
+   ========= ================================================================
+   73:72     Type: 1 header, 0 data, 2 trailer
+   71:64     Byte enables of a data word, lane b in bit 64 + b
+   63:0      Header fields, data bytes or trailer fields
+   ========= ================================================================
+
+.. table:: Header word fields
+
+   ========= ================================================================
+   Bits      Field
+   ========= ================================================================
+   15:0      Pseq
+   23:16     Findex (below 128)
+   31:24     Fcount (1 to 128)
+   45:32     Plen (0 for a bare AF packet)
+   46        FEC
+   47        Bare AF packet
+   55:48     RSk (0 without FEC)
+   63:56     RSz (0 without FEC)
+   ========= ================================================================
+
+Data bytes are packed into byte lanes by their store address modulo 8, as
+placed by the interface document's fragment placement table. The lane of the
+first byte is 0 when Fcount is 1, (Findex x Plen) mod 8 for a non-final
+fragment and (8,192 - Plen) mod 8 for the final one. A data word carries the
+bytes of one store word.
+
+.. table:: Trailer word fields
+
+   ========= ================================================================
+   Bits      Field
+   ========= ================================================================
+   0         Good: edi_tlast with edi_tuser low, and for a PFT fragment the
+             payload length equals Plen
+   29:16     Payload bytes written (the whole packet for a bare AF packet)
+   ========= ================================================================
+
+.. table:: Config FIFO word, cfg_wr_word [10:0]
+
+   ========= ================================================================
+   Bits      Content
+   ========= ================================================================
+   10        First byte of a packet
+   9         Last byte of a packet
+   8         Bad: edi_tuser high on the last byte
+   7:0       Byte
+   ========= ================================================================
+
+event_gray holds five 4-bit Gray counters that advance once per event:
+[3:0] RX_PACKETS, [7:4] RX_UNKNOWN, [11:8] RX_HEADER_ERROR, [15:12]
+RX_NO_ROOM, [19:16] RX_FRAME_ERROR. vigor_config synchronizes them.
+
+2.2 vigor_cdc_fifo
+------------------
+
+Parameters WIDTH and DEPTH_LOG2. Ports: wr_clk, wr_rst_n, wr_valid,
+wr_data [WIDTH-1:0], wr_ready, wr_in_reset, rd_clk, rd_rst_n, rd_valid,
+rd_data [WIDTH-1:0], rd_ready, rd_in_reset.
+
+Gray pointers cross through vigor_sync. Each side is held in reset while its
+own reset is low or the other side's reset, seen through a vigor_sync, is
+low. The second case is applied synchronously. wr_in_reset and rd_in_reset
+are high while the side is held so. wr_ready is low while the FIFO is full or
+the write side is in reset. Instances: u_edi_fifo (74 bits, 8 words),
+u_config_fifo (11 bits, 16 words), u_reply_fifo (9 bits, 16 words, core to
+net).
+
+2.3 vigor_reply_tx
+------------------
+
+Ports: clk (net_clk), rst_n, fifo_valid, fifo_word [8:0] (bit 8 last, 7:0
+byte), fifo_ready, ret_tdata [7:0], ret_tvalid, ret_tlast, ret_tready.
+It reads a whole reply (up to 16 bytes) into its own buffer, then sends it.
+
+3 Core domain
+=============
+
+3.1 vigor_frag_store
+--------------------
+
+Ports: clk, rst_n, scan_en, fifo_valid, fifo_word [73:0], fifo_ready,
+pkt_valid, pkt_ready, pkt_store, pkt_fec, pkt_rsk [7:0], pkt_rsz [7:0],
+pkt_fcount [7:0], pkt_stride [13:0], pkt_last_len [13:0], pkt_length
+[13:0], pkt_map [127:0], acc_req, acc_we, acc_addr [9:0], acc_wdata [63:0],
+acc_bmask [7:0], acc_rdata [63:0], acc_rvalid, pkt_done, event_dropped,
+event_timeout, event_incomplete.
+
+Holds FS0 and FS1 (vigor_sram_1024x64). fifo_ready is high except in reset.
+A closed packet is offered on pkt_*: pkt_stride is s, pkt_last_len is the
+final fragment's Plen, pkt_length is the stream length L, and pkt_map has
+bit i set for each fragment received cleanly. After the transfer, acc_*
+reaches the store pkt_store until pkt_done, when that store is free again.
+
+3.2 vigor_rs_decoder
+--------------------
+
+Parameter LANES (default 4, 2 to 8). Ports: clk, rst_n, the pkt_* inputs and
+pkt_ready, the acc_* outputs with acc_rdata and acc_rvalid, pkt_done,
+af_valid, af_ready, af_byte [7:0], af_first, af_last, busy, event_codeword,
+event_uncorrectable.
+
+It corrects every codeword of a protected packet in the store, writing each
+corrected byte back, then reads the AF packet out in order on af_*. A packet
+without FEC is read out as it lies. busy is high from the pkt_* transfer to
+the end of the last correction, which DECODE_CYCLES counts. event_codeword
+pulses once per corrected codeword.
+
+3.3 vigor_tag_decoder
+---------------------
+
+Ports: clk, rst_n, af_valid, af_ready, af_byte [7:0], af_first, af_last,
+time_valid, time_seconds [31:0], time_ticks [23:0], net_delay [21:0],
+slot_state [15:0], slot_count [103:0] (13 bits a slot), slot_seconds
+[255:0], slot_ticks [191:0], claim_valid, claim_slot [2:0], wr_valid,
+wr_ready, wr_slot [2:0], wr_word [9:0], wr_data [63:0], commit_valid,
+commit_slot [2:0], commit_count [12:0], commit_seconds [31:0],
+commit_ticks [23:0], abandon_valid, abandon_slot [2:0], event_af_error,
+event_eti_error, event_late, event_far, event_no_slot, event_duplicate,
+event_invalid_time.
+
+At af_first it claims the lowest free slot (claim_valid for one cycle), or
+drops the packet if none is free. It writes the slot as in section 4 and ends
+with commit or abandon.
+
+3.4 vigor_release_buffer
+------------------------
+
+Ports: clk, rst_n, scan_en, the claim, write, commit and abandon ports of
+section 3.3 as inputs (wr_ready as output), rd_req, rd_slot [2:0], rd_word
+[9:0], rd_data [63:0], rd_rvalid, read_start_valid, read_start_slot [2:0],
+free_valid, free_slot [2:0], slot_state [15:0], slot_count [103:0],
+slot_seconds [255:0], slot_ticks [191:0].
+
+Holds RB0 to RB2 (vigor_sram_2048x64). Slot s, word w lies at linear word
+s x 768 + w, in macro (s x 768 + w) div 2048. A read takes its macro in the
+cycle it is requested, and a write to the same macro waits (wr_ready low).
+read_start marks a full slot as reading, free returns a slot to free.
+
+3.5 vigor_local_time
+--------------------
+
+Ports: ref_clk, ref_rst_n, core_clk, core_rst_n, pps, set_valid,
+set_seconds [31:0], time_valid, time_seconds [31:0], time_ticks [23:0],
+set_pending.
+
+The ref side counts ticks from 0 to 16,383,999 and seconds. A pps rising edge
+sampled on ref_clk starts the next second at tick 0. The second after it is
+the TIME_SET value when one is pending, which also makes time valid. Without
+pps the ticks wrap by themselves. The core side holds a snapshot renewed by
+a request and acknowledge handshake at least once a microsecond.
+
+3.6 vigor_release
+-----------------
+
+Ports: clk, rst_n, enable, time_valid, time_seconds [31:0], time_ticks
+[23:0], net_delay [21:0], slot_state [15:0], slot_count [103:0],
+slot_seconds [255:0], slot_ticks [191:0], read_start_valid,
+read_start_slot [2:0], free_valid, free_slot [2:0], enc_rd_req,
+enc_rd_word [9:0], rb_rd_req, rb_rd_slot [2:0], rb_rd_word [9:0],
+start_valid, start_muted, start_count [12:0], enc_busy, enc_done,
+next_count [12:0], next_valid, latency [7:0], event_released,
+event_muted, event_stale.
+
+It applies the release rules of the interface document. On a release it
+issues the read of word 0 itself and passes start_* to the encoder, whose
+later reads it forwards to the buffer for the released slot. enc_done frees
+the slot.
+
+3.7 vigor_encoder
+-----------------
+
+Ports: clk, rst_n, scan_en, start_valid, start_muted, start_count [12:0],
+busy, done, rd_req, rd_word [9:0], rd_data [63:0], rd_rvalid, out_valid,
+out_ready, out_data [31:0], out_first, out_last, out_fic, out_phase [1:0],
+event_stream_error.
+
+Holds vigor_subchannel_table. For a released frame the first rd_rvalid after
+start carries word 0, read by vigor_release. It emits one output frame of
+1,800 words (72 FIC, then 1,728 CIF words before interleaving).
+
+3.8 vigor_time_interleaver
+--------------------------
+
+Ports: clk, rst_n, scan_en, in_* and out_* streams with the fields of
+section 3.7. Holds TI0 to TI3 (vigor_sram_2048x64). FIC words pass unchanged.
+
+3.9 vigor_cif_tx
+----------------
+
+Ports: clk, rst_n, in_* stream, cif_data, cif_valid, cif_first, cif_last,
+cif_fic, cif_phase, cif_ready. A register slice with full throughput.
+
+3.10 vigor_config
+-----------------
+
+Ports: clk, rst_n, parameter LANES, fifo_valid, fifo_word [10:0],
+fifo_ready, reply_valid, reply_word [8:0], reply_ready, rx_event_gray
+[19:0], every event input of sections 3.1 to 3.7, decode_busy,
+codeword_event, time_valid, time_seconds, time_ticks, set_pending,
+latency [7:0], next_count [12:0], next_valid, slot_state [15:0],
+set_valid, set_seconds [31:0], net_delay [21:0], enable.
+
+4 Slot format
+=============
+
+A slot is 768 words. Bytes of a word are in lanes, byte b in bits 8b+7 to
+8b.
+
+.. table:: Slot words
+
+   ========= ================================================================
+   Word      Content
+   ========= ================================================================
+   0         [31:0] timestamp seconds, [55:32] TSTA, [62:56] stream count
+   1         [12:0] frame count
+   2 to 13   FIC bytes 0 to 95, byte n in word 2 + n div 8, lane n mod 8
+   14 to 77  Stream descriptor of stream j (arrival order) in word 14 + j:
+             [5:0] SCID, [15:6] SAD, [21:16] TPL, [34:22] length in bytes,
+             [44:35] first data word
+   78 to 767 Stream data. Each stream starts on a word, byte m of a stream
+             in word first + m div 8, lane m mod 8
+   ========= ================================================================
+
+5 Interleaver rings
+===================
+
+Class k of the CIF (bits i with i mod 16 = k) has 3,456 bits a frame, 54
+words of 64 bits. Its ring holds d(k) x 54 words. Classes pair up so that
+each macro holds delays that add to 30 frames (1,620 words): TI0 classes 0,
+15, 7 and 8 (delays 0, 15, 14, 1), and so on as the unit documents. The
+address issue, base plus pointer with wrap, is one cycle.
