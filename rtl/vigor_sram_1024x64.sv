@@ -66,13 +66,17 @@ module vigor_sram_1024x64 (
       .gclk    (byte_clk[b])
     );
 
+    logic [7:0] read_byte;
+
     always_ff @(posedge byte_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        rdata[8*b +: 8] <= '0;
+        read_byte <= '0;
       end else begin
-        rdata[8*b +: 8] <= macro_dout[8*b +: 8];
+        read_byte <= macro_dout[8*b +: 8];
       end
     end
+
+    assign rdata[8*b +: 8] = read_byte;
   end
 
 endmodule

@@ -8,7 +8,7 @@ module vigor_sram_2048x64 (
   input  logic        scan_en,
   input  logic        req,
   input  logic        we,
-  input  logic [10:0]  addr,
+  input  logic [10:0] addr,
   input  logic [63:0] wdata,
   input  logic [7:0]  bmask,
   output logic [63:0] rdata,
@@ -66,13 +66,17 @@ module vigor_sram_2048x64 (
       .gclk    (byte_clk[b])
     );
 
+    logic [7:0] read_byte;
+
     always_ff @(posedge byte_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        rdata[8*b +: 8] <= '0;
+        read_byte <= '0;
       end else begin
-        rdata[8*b +: 8] <= macro_dout[8*b +: 8];
+        read_byte <= macro_dout[8*b +: 8];
       end
     end
+
+    assign rdata[8*b +: 8] = read_byte;
   end
 
 endmodule
