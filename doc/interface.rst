@@ -444,14 +444,16 @@ the return stream for every request that ends without edi_tuser.
    ====== ===================== =============================================
 
 A request of another length gets status 4, with the missing bytes taken as
-zero. Requests are executed in arrival order, one at a time, and their
-replies leave in the same order.
+zero. A request with a status other than 0 changes nothing, and an unknown
+address reads as zero. Requests are executed in arrival order, one at a
+time, and their replies leave in the same order.
 
 6.2 Registers
 -------------
 
-The registers are 32 bits wide. Counters are 16 bits, saturate at 65,535 and
-clear when written with any value.
+The registers are 32 bits wide. Counters (access RC) are 16 bits and
+saturate at 65,535, except DECODE_CYCLES and CODEWORDS, which have 32 bits
+and saturate at 4,294,967,295. A counter clears when written with any value.
 
 .. table:: Register map
 
@@ -469,9 +471,9 @@ clear when written with any value.
    0x08    NEXT_COUNT         RO   0        Bits 12:0 next frame count, bit 16 valid
    0x09    SLOT_STATE         RO   0        Two bits a slot (0 free, 1 filling, 2 full,
                                             3 reading), slot 0 in bits 1:0
-   0x0A    DECODE_CYCLES      RO   0        Cycles spent correcting, 32 bits, clears on
+   0x0A    DECODE_CYCLES      RC   0        Cycles spent correcting, 32 bits, clears on
                                             write
-   0x0B    CODEWORDS          RO   0        Codewords corrected, 32 bits, clears on write
+   0x0B    CODEWORDS          RC   0        Codewords corrected, 32 bits, clears on write
    0x10    RX_PACKETS         RC   0        Packets taken in (any class but unknown)
    0x11    RX_UNKNOWN         RC   0        Unknown class
    0x12    RX_HEADER_ERROR    RC   0        PFT header CRC or field

@@ -136,8 +136,11 @@ net).
 ------------------
 
 Ports: clk (net_clk), rst_n, fifo_valid, fifo_word [8:0] (bit 8 last, 7:0
-byte), fifo_ready, ret_tdata [7:0], ret_tvalid, ret_tlast, ret_tready.
-It reads a whole reply (up to 16 bytes) into its own buffer, then sends it.
+byte), fifo_ready, fifo_in_reset, ret_tdata [7:0], ret_tvalid, ret_tlast,
+ret_tready. It reads a whole reply (up to 16 bytes) into its own buffer,
+then sends it. fifo_in_reset is rd_in_reset of u_reply_fifo. While it is
+high the part of a reply already read is dropped, because its tail will never
+come. A longer reply is dropped whole.
 
 3 Core domain
 =============
@@ -185,9 +188,16 @@ commit_ticks [23:0], abandon_valid, abandon_slot [2:0], event_af_error,
 event_eti_error, event_late, event_far, event_no_slot, event_duplicate,
 event_invalid_time.
 
-At af_first it claims the lowest free slot (claim_valid for one cycle), or
-drops the packet if none is free. It writes the slot as in section 4 and ends
-with commit or abandon.
+At af_first it claims the lowest free slot (claim_valid for one cycle). It
+writes the slot as in section 4 and ends with commit or abandon once its last
+write has been taken. A packet that finds no free slot is still checked
+without writing, so that an AF or TAG error is counted ahead of
+FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
+the last byte. An item's value is its length in bits rounded up to whole
+bytes, an "est" item numbered outside 1 to 64 is skipped as unknown, and a
+"deti" item too short for the fields that its flags announce is an ETI
+error. af_ready is low while a slot word waits for wr_ready, so a long run of
+reads holds the AF stream.
 
 3.4 vigor_release_buffer
 ------------------------
@@ -202,6 +212,9 @@ Holds RB0 to RB2 (vigor_sram_2048x64). Slot s, word w lies at linear word
 s x 768 + w, in macro (s x 768 + w) div 2048. A read takes its macro in the
 cycle it is requested, and a write to the same macro waits (wr_ready low).
 read_start marks a full slot as reading, free returns a slot to free.
+rd_data comes from the macro read two cycles before and holds until the next
+read. The commit fields of each slot are loaded through the slot's own
+vigor_clock_gate.
 
 3.5 vigor_local_time
 --------------------
@@ -224,14 +237,23 @@ Ports: clk, rst_n, enable, time_valid, time_seconds [31:0], time_ticks
 slot_seconds [255:0], slot_ticks [191:0], read_start_valid,
 read_start_slot [2:0], free_valid, free_slot [2:0], enc_rd_req,
 enc_rd_word [9:0], rb_rd_req, rb_rd_slot [2:0], rb_rd_word [9:0],
-start_valid, start_muted, start_count [12:0], enc_busy, enc_done,
-next_count [12:0], next_valid, latency [7:0], event_released,
+rb_rd_rvalid, start_valid, start_muted, start_count [12:0], enc_busy,
+enc_done, next_count [12:0], next_valid, latency [7:0], event_released,
 event_muted, event_stale.
 
 It applies the release rules of the interface document. On a release it
 issues the read of word 0 itself and passes start_* to the encoder, whose
 later reads it forwards to the buffer for the released slot. enc_done frees
-the slot.
+the slot. The read of word 0 is on rb_rd_* in the cycle of start_valid, so
+the encoder issues its first read one cycle later at the earliest. A release
+or a muted frame starts only while enable is high and the encoder is idle.
+
+The candidate's release time (timestamp plus net_delay) is registered one
+cycle ahead of the comparison, and the muting deadline likewise. latency
+counts the cycles from the first cycle in which the candidate's time
+comparison passes to rb_rd_rvalid for word 0, both included, so a release
+with the encoder idle reads 4. Stale slots are found by a scan of one slot a
+cycle, against local time less net_delay.
 
 3.7 vigor_encoder
 -----------------
@@ -241,31 +263,123 @@ busy, done, rd_req, rd_word [9:0], rd_data [63:0], rd_rvalid, out_valid,
 out_ready, out_data [31:0], out_first, out_last, out_fic, out_phase [1:0],
 event_stream_error.
 
-Holds vigor_subchannel_table. For a released frame the first rd_rvalid after
-start carries word 0, read by vigor_release. It emits one output frame of
-1,800 words (72 FIC, then 1,728 CIF words before interleaving).
+Holds vigor_subchannel_table, vigor_enc_profile and the codeword engine
+vigor_enc_codeword (with vigor_enc_coder and vigor_enc_puncture_rom).
+start_valid is taken only while busy is low. For a released frame the first
+rd_rvalid in or after the start cycle carries word 0, read by vigor_release.
+The encoder then issues its own reads, at most one outstanding, and takes
+each word at its rd_rvalid, so any read latency works. A muted frame reads
+nothing. The encoder emits one output frame of 1,800 words (72 FIC, then
+1,728 CIF words before interleaving) and pulses done when the last word
+enters out_*. busy is high from the start cycle to done. out_phase is
+start_count modulo 4.
+
+At the start of a released frame every table entry is cleared, and the
+stream descriptors (the stream count of word 0, at most 64) are checked in
+arrival order. A stream that passes is written into entry SCID. A stream is
+not coded, and event_stream_error pulses once for it, when any of the
+following holds:
+
+- TPL bit 5 is clear, or the option is neither A nor B
+- the length is zero or not a multiple of 24 bytes (A) or 96 bytes (B), or n
+  is above 255
+- SAD plus the size passes 864 CUs
+- its CUs overlap those of an earlier accepted stream of the frame
+- its SCID is that of an earlier accepted stream of the frame
+
+A muted frame keeps the table of the frame before it. After reset the table
+is empty. Each entry holds the fields in the next table. The profile (L1,
+PI1, L2, PI2 and the size) follows from option, level and n by the EEP table
+of the interface document and is expanded by vigor_enc_profile when a
+sub-channel starts. L3 and L4 are zero under EEP and are not stored.
+
+.. table:: Sub-channel table entry
+
+   ========= ====== ==========================================================
+   Field     Bits   Content
+   ========= ====== ==========================================================
+   valid     1      Entry in force
+   sad       10     First CU
+   option_b  1      0 for option A, 1 for option B
+   level     2      Protection level less one
+   n         8      Length divided by 24 bytes (A) or 96 bytes (B)
+   first     10     Slot word of the first stream byte
+   ========= ====== ==========================================================
+
+The 64 entries form a ring of flops read at its head, with one clock gate an
+entry. Every pass turns the ring by exactly 64 steps, so that entry e is at
+the head in step e, and a write replaces the entry as it leaves the head.
+Each descriptor takes one pass to check for overlap and one more to write.
+The sub-channels are coded in SAD order. A search pass for the next one runs
+while the current one is coded, and the words before it are sent as zeros.
+
+The codeword engine codes four data bits a cycle. Energy dispersal, the
+convolutional code and puncturing give up to 16 kept bits a cycle, which are
+packed into 32-bit words. The unit testbench measured the cycles from start
+to done in the next table.
+
+.. table:: Encoder cycles per frame
+
+   ============================================================ ==========
+   Frame                                                        Cycles
+   ============================================================ ==========
+   Muted, empty table                                           1,936
+   Released, 15 streams of which 8 rejected                     4,170
+   Released, 2 streams of 855 and 8 CUs (4-B, 4-A), full rate   11,570
+   Released, 64 streams of 4 CUs, 40% output stalls             15,945
+   Muted, 64 entries in force                                   5,707
+   ============================================================ ==========
 
 3.8 vigor_time_interleaver
 --------------------------
 
 Ports: clk, rst_n, scan_en, in_* and out_* streams with the fields of
-section 3.7. Holds TI0 to TI3 (vigor_sram_2048x64). FIC words pass unchanged.
+section 3.7. Holds TI0 to TI3 (vigor_sram_2048x64).
+
+FIC words pass unchanged. CIF words are handled in blocks of 32 words (1,024
+bits). Class 0 has no delay and passes straight. Each class k from 1 to 15
+has a 64-bit register that gives the two bits of its class to each output
+word and takes the two bits of the input word, so that after a block it
+holds the ring word of the new block. Between blocks the ring engine writes
+each class register at the class pointer, steps the pointer with wrap at the
+ring end, and reads the ring word for the next block into the register. No
+CIF word is taken during this exchange (about 33 cycles a block), but FIC words
+still pass. At full rate a frame takes about 3,550 cycles.
+
+The interleaver counts frames since reset, up to 15. Class k reads zero
+while fewer than d(k) frames have passed, so bits of frames before reset
+read as zero. The rings are given in section 5.
 
 3.9 vigor_cif_tx
 ----------------
 
 Ports: clk, rst_n, in_* stream, cif_data, cif_valid, cif_first, cif_last,
-cif_fic, cif_phase, cif_ready. A register slice with full throughput.
+cif_fic, cif_phase, cif_ready. A register slice with full throughput and a
+skid register. in_ready is the inverse of the skid register's valid bit, so
+cif_ready reaches no further than the slice. cif_valid is low in reset, and
+the cif_* outputs hold while cif_valid is high and cif_ready low.
 
 3.10 vigor_config
 -----------------
 
 Ports: clk, rst_n, parameter LANES, fifo_valid, fifo_word [10:0],
-fifo_ready, reply_valid, reply_word [8:0], reply_ready, rx_event_gray
-[19:0], every event input of sections 3.1 to 3.7, decode_busy,
-codeword_event, time_valid, time_seconds, time_ticks, set_pending,
-latency [7:0], next_count [12:0], next_valid, slot_state [15:0],
-set_valid, set_seconds [31:0], net_delay [21:0], enable.
+fifo_ready, reply_valid, reply_word [8:0], reply_ready, reply_in_reset,
+rx_event_gray [19:0], rx_in_reset, every event input of sections 3.1 to 3.7,
+decode_busy, codeword_event, time_valid, time_seconds, time_ticks,
+set_pending, latency [7:0], next_count [12:0], next_valid, slot_state
+[15:0], set_valid, set_seconds [31:0], net_delay [21:0], enable.
+
+The event inputs are named after their counters: event_fs_dropped,
+event_fs_timeout, event_rs_uncorrectable, event_rs_incomplete,
+event_af_error, event_eti_error, event_frame_late, event_frame_far,
+event_frame_no_slot, event_frame_duplicate, event_frame_invalid_time,
+event_frames_released, event_frames_muted, event_frames_stale and
+event_stream_error. reply_in_reset is wr_in_reset of u_reply_fifo, and a
+reply in progress while it is high is dropped up to its end. rx_in_reset is
+rd_in_reset of u_config_fifo, which is high while the net domain is in reset.
+The Gray counters are not counted then, since a net reset returns them to
+zero. A register write takes effect in the cycle after the request's last
+byte is read, and the reply carries the register value read in that cycle.
 
 4 Slot format
 =============
@@ -292,7 +406,37 @@ A slot is 768 words. Bytes of a word are in lanes, byte b in bits 8b+7 to
 ===================
 
 Class k of the CIF (bits i with i mod 16 = k) has 3,456 bits a frame, 54
-words of 64 bits. Its ring holds d(k) x 54 words. Classes pair up so that
-each macro holds delays that add to 30 frames (1,620 words): TI0 classes 0,
-15, 7 and 8 (delays 0, 15, 14, 1), and so on as the unit documents. The
-address issue, base plus pointer with wrap, is one cycle.
+words of 64 bits. Its ring holds d(k) x 54 words. Classes k and 15 - k have
+delays that add to 15 frames, so two such pairs fill 1,620 words of a macro.
+The rings are placed as in the next table. An address is the 13-bit base
+plus the pointer, and bits 12 and 11 select the macro.
+
+.. table:: Interleaver rings
+
+   ======= ====== ======= ============ ========
+   Class   d(k)   Macro   Base         Words
+   ======= ====== ======= ============ ========
+   15      15     TI0     0            810
+   7       14     TI0     810          756
+   8       1      TI0     1,566        54
+   1       8      TI1     2,048        432
+   14      7      TI1     2,480        378
+   6       6      TI1     2,858        324
+   9       9      TI1     3,182        486
+   2       4      TI2     4,096        216
+   13      11     TI2     4,312        594
+   5       10     TI2     4,906        540
+   10      5      TI2     5,446        270
+   3       12     TI3     6,144        648
+   12      3      TI3     6,792        162
+   4       2      TI3     6,954        108
+   11      13     TI3     7,062        702
+   ======= ====== ======= ============ ========
+
+Each block reads the class's oldest ring word at its pointer, writes the new
+word at the same place and steps the pointer, with a wrap to zero after the
+ring's last word. The address issue (base plus pointer, compare with the ring
+end, select zero or pointer + 1) is one cycle, register to register. The
+pointers of the 15 classes rotate through a single head register, so one
+compare and one incrementer serve all rings. Reads and writes of one macro
+use different cycles.
