@@ -117,6 +117,35 @@ event_gray holds five 4-bit Gray counters that advance once per event:
 [3:0] RX_PACKETS, [7:4] RX_UNKNOWN, [11:8] RX_HEADER_ERROR, [15:12]
 RX_NO_ROOM, [19:16] RX_FRAME_ERROR. vigor_config synchronizes them.
 
+RX_PACKETS counts a packet when its second byte gives the class "PF", "AF"
+or "CF". Every other packet, one of a single byte included, counts in
+RX_UNKNOWN. A counted packet then has at most one of the outcomes in the next
+table.
+
+.. table:: Packet outcomes
+
+   ================ ==============================================================
+   Counter          Packet
+   ================ ==============================================================
+   RX_HEADER_ERROR  PFT header complete with a bad HCRC or field, or cut short by
+                    edi_tlast with edi_tuser low
+   RX_FRAME_ERROR   Trailer written with Good low, a "CF" packet whose last byte
+                    is written with Bad set, or a PFT header cut short by
+                    edi_tlast with edi_tuser high
+   RX_NO_ROOM       A word of the packet found no room, so its trailer (or its
+                    last configuration byte) is missing
+   ================ ==============================================================
+
+Payload bytes past Plen, or past 8,192 bytes of a bare AF packet, are not
+written, and the trailer then has Good low. Two data words can be due in one
+cycle (a header and a data word of a two-byte bare AF packet), so a two-word
+queue sits ahead of u_edi_fifo. A word finds no room when that queue is full,
+and data_wr_valid stays high until data_wr_ready. Configuration bytes leave
+one byte late through a one-word register, so a "CF" packet is cut when
+cfg_wr_ready is low for a byte while that register is full. While
+data_in_reset or cfg_in_reset is high, the queue and the register are
+emptied, and the rest of an interrupted packet is skipped without a count.
+
 2.2 vigor_cdc_fifo
 ------------------
 
@@ -160,6 +189,24 @@ A closed packet is offered on pkt_*: pkt_stride is s, pkt_last_len is the
 final fragment's Plen, pkt_length is the stream length L, and pkt_map has
 bit i set for each fragment received cleanly. After the transfer, acc_*
 reaches the store pkt_store until pkt_done, when that store is free again.
+
+A FIFO word is registered, a header's Findex x Plen is formed in the next
+cycle, and routing, trailers and the store address are handled in the third,
+so a data word reaches the macro pins three cycles after its transfer. A
+header is dropped (event_dropped) when its fragment does not fit in 8,192
+bytes, when its Fcount, FEC or RSk differs from the open store's, or when a
+non-final Plen differs from the stride. A bare AF header counts as newer than
+any filling store, and its store closes at its trailer. Pseq routing drops a
+fragment whose Pseq matches any closed store that is not yet free.
+
+The close check runs once per closed store and takes 9 to 42 cycles. A store
+without a clean fragment is incomplete. With FEC and a missing final fragment,
+L is taken as the smallest c x (RSk + 48) above (Fcount - 1) x s, and
+pkt_last_len, L - (Fcount - 1) x s, must lie in 1 to s. pkt_stride is 0 when
+Fcount is 1.
+Packets are offered in the order in which their stores closed. A store that
+is freed (pkt_done or a drop) can be opened from the next cycle. The time-out
+fires 4,194,304 cycles after the opening header leaves the pipeline.
 
 3.2 vigor_rs_decoder
 --------------------
