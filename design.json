@@ -26,7 +26,7 @@
   "model": "tests/model/gen_cases.py",
   "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_2048x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vigor_mfe.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vigor_mfe_func.sdc"]},
   "goal": {"figure": "codeword_lane_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["ETSI TS 102 821", "ETSI TS 102 693", "ETSI EN 300 401"]}
 }

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vigor_mfe #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -15,11 +15,23 @@ gds   = "build/flow/6_final.gds"
 # Macros
 # ----------------------------------------------------------------------------
 
+# The flow platform's copies of the SRAM Liberty give DOUT a maximum
+# capacitance of 6.4e-14 pF; the kit's own views give 0.064 pF
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,11 +39,11 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/vigor_mfe.sdc", "constraints/func.sdc"]
+sdc  = ["constraints/vigor_mfe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/vigor_mfe.sdc", "constraints/shift.sdc"]
+sdc  = ["constraints/vigor_mfe_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,29 @@
+# ============================================================================
+# vigor_mfe_flow.sdc : flow additions read after the functional file
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan controls left free
+# ----------------------------------------------------------------------------
+# Implementation times both settings of the scan controls at once, so that
+# repair also sees the shift paths and the scan_clk hold checks
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
+
+# scan_clk and the functional clocks reach the same registers through the
+# root muxes, one at a time, and never meet on a path
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {core_clk net_clk ref_clk}]
+
+# ----------------------------------------------------------------------------
+# Scan controls against scan_clk
+# ----------------------------------------------------------------------------
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_edge -max 10.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan_edge -min 0.0  [get_ports {scan_en test_mode}]

@@ -1,0 +1,123 @@
+# ============================================================================
+# settings.tcl : Vigor-MFE flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design          vigor_mfe
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+# The flow platform's SRAM Liberty gives DOUT a maximum capacitance of
+# 6.4e-14 pF, which stops repair. The kit's own views give 0.064 pF.
+set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_cells     {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_2048x64_c2_bm_bist}
+set corners         {slow fast}
+set corner_suffix   [dict create \
+                      slow {cells slow_1p08V_125C macros slow_1p08V_125C} \
+                      fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}]
+set thread_count    8
+
+proc corner_libs {corner} {
+  global platform_dir sram_dir macro_cells corner_suffix
+  set cells  [dict get $corner_suffix $corner cells]
+  set macros [dict get $corner_suffix $corner macros]
+  set libs [list $platform_dir/lib/sg13g2_stdcell_$cells.lib]
+  foreach macro $macro_cells {
+    lappend libs $sram_dir/lib/${macro}_$macros.lib
+  }
+  return $libs
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps 11625
+set synth_flop      sg13g2_dfrbp_1
+set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+                     sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1
+                     sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlhq_1
+                     sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+                     sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8}
+set tie_high        {sg13g2_tiehi L_HI}
+set tie_low         {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization     0.52
+set utilization_tol 0.01
+set aspect_ratio    1.5
+set core_margin     35.0
+set site            CoreSite
+set site_width      0.48
+set row_height      3.78
+set halo            40.0
+
+# Macro rows, west to east. A row entry is {unit pattern, orientation}.
+# The north row faces south and the south row faces north, so every
+# macro's pin edge looks into the central channel.
+set macro_units     [dict create \
+                      FS {*frag_store*         RM_IHPSG13_1P_1024x64_c2_bm_bist} \
+                      RB {*release_buffer*     RM_IHPSG13_1P_2048x64_c2_bm_bist} \
+                      TI {*time_interleaver*   RM_IHPSG13_1P_2048x64_c2_bm_bist}]
+set north_row       {RB0 RB1 TI0 TI1}
+set south_row       {RB2 TI2 TI3}
+set north_orient    R0
+set south_orient    MX
+set pair_gap        80.0
+# The rows east of TI1 and TI3 must be wider than one TopMetal1 strap pitch,
+# or their rails can miss every strap
+set east_gap        120.0
+set store_west_gap  150.0
+set store_pin_gap   230.0
+
+# Pin edges, by port pattern. Spans are in die coordinates along the edge;
+# "channel" is the height between the macro rows, "slot" the south gap
+# between RB2 and TI2.
+set pin_groups {
+  west  channel {edi_tdata* edi_tvalid edi_tlast edi_tuser edi_tready
+                 net_clk net_rst_n
+                 ret_tdata* ret_tvalid ret_tlast ret_tready}
+  east  channel {cif_ready cif_valid cif_first cif_last cif_fic cif_phase* cif_data*}
+  south slot    {scan_in* scan_en test_mode scan_clk ref_rst_n ref_clk pps core_rst_n
+                 scan_out*}
+}
+set core_clk_side   south
+set core_clk_x      1890.0
+set core_clk_tol    20.0
+set pin_layer_h     Metal3
+set pin_layer_v     Metal2
+set signal_layers   {Metal2 Metal3 Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_flop       sg13g2_sdfrbp_1
+set scan_chains     8
+set scan_roots      {core_clk net_clk ref_clk}
+# The functional tree of each chain by index, as the functional SDC times
+# the scan ports
+set scan_trees      {core_clk core_clk core_clk core_clk core_clk core_clk net_clk ref_clk}
+set sync_first      {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_layers   {Metal1 Metal5 TopMetal1}
+set rail_width      0.44
+set strap_width     2.2
+set strap_pitch     75.6
+set strap_offset    13.6
+set macro_strap_width  2.0
+set macro_strap_pitch  48.4
+set macro_strap_edge   15.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.55
+set track_pitch_x   0.48
+set track_pitch_y   0.42
+set layer_adjust    0.3

@@ -1,0 +1,53 @@
+# ============================================================================
+# tests.mk : model, cases, bench and sign-off function targets
+# ============================================================================
+
+PYTHON         ?= python3
+SIGNOFF_CONFIG := signoff/vigor_mfe.toml
+SIGNOFF_OUT    ?= build/signoff
+
+# ----------------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------------
+.PHONY: model-test cases cases-check
+model-test:
+	$(PYTHON) tests/model/selftest.py
+
+cases:
+	$(PYTHON) tests/model/gen_cases.py
+
+# The committed cases must equal a fresh generation
+cases-check:
+	rm -rf build/cases
+	CASES_DIR=build/cases $(PYTHON) tests/model/gen_cases.py >/dev/null
+	diff -r -q tests/cases build/cases
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+.PHONY: bench xcheck
+bench:
+	tests/run_bench.sh
+
+xcheck:
+	tests/run_bench.sh --xcheck
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+.PHONY: signoff-function signoff-early signoff-run
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+signoff-early: $(FLOW_OUT)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_place.odb --out $(SIGNOFF_OUT)/early
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vigor_mfe
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	tests/ci.sh
