@@ -500,7 +500,7 @@ and saturate at 4,294,967,295. A counter clears when written with any value.
 ------------------
 
 ID reads "MFE" in bits 31 to 8, the version 1 in bits 7 to 4 and LANES in
-bits 3 to 0, which is 0x4D464514 at four lanes.
+bits 3 to 0, which is 0x4D464512 at two lanes.
 
 7 Shared resources
 ==================
@@ -528,4 +528,46 @@ address or resource.
    Counter clear and count event         The event in the same cycle is lost.
    Two release candidates due together   The one with the next frame count goes. The
                                          other is dropped as stale once it is passed.
+   ===================================== ===============================================
+
+8 Further rules
+===============
+
+The rules below settle cases that the sections above leave open. The
+reference model and the RTL follow them.
+
+.. table:: Further rules
+
+   ===================================== ===============================================
+   Case                                  Rule
+   ===================================== ===============================================
+   Muted frame data                      Zero bytes enter energy dispersal, so each
+                                         sub-channel carries the coded PRBS.
+   Table in force for a muted frame      The streams coded in the last released frame.
+   Overlapping streams, repeated SCID    The later stream in arrival order is not
+                                         coded. A stream of length 0 is not coded.
+   Last release time                     Timestamp plus the NET_DELAY in force at
+                                         release, or the deadline of a muted frame. A
+                                         deadline has passed when local time is equal
+                                         to or later than it.
+   CONTROL bit 0 low                     Holds muting as well as release.
+   Encoder time                          A frame is coded within 20,000 core_clk
+                                         cycles, well inside the 24 ms frame period.
+   Lost final fragment of a protected    L is the smallest c x (RSk + 48) above
+   packet                                (Fcount - 1) x s. A wrong guess fails the AF
+                                         CRC.
+   Repeated Pseq after its store closed  Opens a store again when none is filling. The
+                                         copy of the frame is then a duplicate.
+   Bare AF packet                        Counts as newer than the filling store, and
+                                         its store closes at its end.
+   Missing "*ptr" item                   Accepted. An "est" item numbered outside 1 to
+                                         64 is skipped.
+   TAG item length                       Rounded up to whole bytes.
+   No free slot                          The packet is still checked, so an AF or ETI
+                                         error is counted ahead of FRAME_NO_SLOT.
+   Counted packet outcomes               Each packet is counted in at most one of
+                                         RX_HEADER_ERROR, RX_FRAME_ERROR and
+                                         RX_NO_ROOM. A packet of one byte is unknown.
+   CODEWORDS                             Counts every codeword of a protected packet
+                                         that passes pass 0, erasures or not.
    ===================================== ===============================================

@@ -17,7 +17,7 @@ set corners         {slow fast}
 set corner_suffix   [dict create \
                       slow {cells slow_1p08V_125C macros slow_1p08V_125C} \
                       fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}]
-set thread_count    8
+set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 proc corner_libs {corner} {
   global platform_dir sram_dir macro_cells corner_suffix
