@@ -243,8 +243,9 @@ FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
 the last byte. An item's value is its length in bits rounded up to whole
 bytes, an "est" item numbered outside 1 to 64 is skipped as unknown, and a
 "deti" item too short for the fields that its flags announce is an ETI
-error. af_ready is low while a slot word waits for wr_ready, so a long run of
-reads holds the AF stream.
+error. AF bytes pass an input register. af_ready is low while that register
+is full and a slot word waits for wr_ready, so a long run of reads holds the
+AF stream.
 
 3.4 vigor_release_buffer
 ------------------------
@@ -300,7 +301,10 @@ cycle ahead of the comparison, and the muting deadline likewise. latency
 counts the cycles from the first cycle in which the candidate's time
 comparison passes to rb_rd_rvalid for word 0, both included, so a release
 with the encoder idle reads 4. Stale slots are found by a scan of one slot a
-cycle, against local time less net_delay.
+cycle, against local time less net_delay. The scan also copies the
+candidate's timestamp, so a new candidate is ready within ten cycles. A stale
+drop is decided a cycle after its slot is scanned and is withdrawn when a
+release or a muted frame starts in that cycle.
 
 3.7 vigor_encoder
 -----------------
@@ -373,7 +377,7 @@ to done in the next table.
    Muted, empty table                                           1,936
    Released, 15 streams of which 8 rejected                     4,170
    Released, 2 streams of 855 and 8 CUs (4-B, 4-A), full rate   11,570
-   Released, 64 streams of 4 CUs, 40% output stalls             15,945
+   Released, 64 streams of 4 CUs, 40% output stalls             15,940
    Muted, 64 entries in force                                   5,707
    ============================================================ ==========
 

@@ -117,7 +117,9 @@ module vigor_config #(
   logic        address_known;
   logic        address_writable;
   logic [7:0]  status;
-  logic        do_write;
+  logic        delay_in_range;
+  logic        write_armed;
+  logic        write_last;
 
   // Registers and counters
   logic [31:0] time_set;
@@ -126,7 +128,6 @@ module vigor_config #(
   logic [15:0] counter      [COUNTERS];
   logic [3:0]  counter_step [COUNTERS];
   logic [16:0] counter_sum  [COUNTERS];
-  logic [4:0]  counter_index;
 
   // Receive event crossing
   logic [19:0] rx_gray_sync;
@@ -209,33 +210,39 @@ module vigor_config #(
   // Decode
   // ==========================================================================
 
-  assign address_counter  = (address_next >= ADDRESS_COUNTER_FIRST) & (address_next <= ADDRESS_COUNTER_LAST);
-  assign address_known    = (address_next <= ADDRESS_CODEWORDS) | address_counter;
-  assign address_writable = (address_next == ADDRESS_CONTROL)
-                          | (address_next == ADDRESS_NET_DELAY)
-                          | (address_next == ADDRESS_TIME_SET)
-                          | (address_next == ADDRESS_DECODE_CYCLES)
-                          | (address_next == ADDRESS_CODEWORDS)
+  // Only a request ending on its ninth byte is executed, and then every
+  // field but the value's last byte is already stored. The decode works on
+  // the stored fields to keep the last byte's handshake short.
+  assign address_counter  = (request_address >= ADDRESS_COUNTER_FIRST) & (request_address <= ADDRESS_COUNTER_LAST);
+  assign address_known    = (request_address <= ADDRESS_CODEWORDS) | address_counter;
+  assign address_writable = (request_address == ADDRESS_CONTROL)
+                          | (request_address == ADDRESS_NET_DELAY)
+                          | (request_address == ADDRESS_TIME_SET)
+                          | (request_address == ADDRESS_DECODE_CYCLES)
+                          | (request_address == ADDRESS_CODEWORDS)
                           | address_counter;
+  assign delay_in_range   = (request_value[31:8] < NET_DELAY_MAXIMUM[31:8])
+                          | ((request_value[31:8] == NET_DELAY_MAXIMUM[31:8]) & (word_byte <= NET_DELAY_MAXIMUM[7:0]));
 
   always_comb begin
-    if (byte_index != 4'd8) begin
+    if (word_first || (byte_count != 4'd8)) begin
       status = STATUS_BAD_LENGTH;
-    end else if ((opcode_next != OPCODE_READ) && (opcode_next != OPCODE_WRITE)) begin
+    end else if ((request_opcode != OPCODE_READ) && (request_opcode != OPCODE_WRITE)) begin
       status = STATUS_BAD_OPCODE;
-    end else if ((opcode_next == OPCODE_READ) && !address_known) begin
+    end else if ((request_opcode == OPCODE_READ) && !address_known) begin
       status = STATUS_BAD_ADDRESS;
-    end else if ((opcode_next == OPCODE_WRITE) && !address_writable) begin
+    end else if ((request_opcode == OPCODE_WRITE) && !address_writable) begin
       status = STATUS_BAD_ADDRESS;
-    end else if ((opcode_next == OPCODE_WRITE) && (address_next == ADDRESS_NET_DELAY) && (value_next > NET_DELAY_MAXIMUM)) begin
+    end else if ((request_opcode == OPCODE_WRITE) && (request_address == ADDRESS_NET_DELAY) && !delay_in_range) begin
       status = STATUS_OUT_OF_RANGE;
     end else begin
       status = STATUS_DONE;
     end
   end
 
-  assign do_write      = execute & (status == STATUS_DONE) & (opcode_next == OPCODE_WRITE);
-  assign counter_index = 5'(address_next - ADDRESS_COUNTER_FIRST);
+  // Write of a writable address, the range of NET_DELAY checked where it is loaded
+  assign write_armed = in_packet & (byte_count == 4'd8) & (request_opcode == OPCODE_WRITE);
+  assign write_last  = take & ~word_first & word_last & ~word_bad & write_armed;
 
   // ==========================================================================
   // Settings
@@ -249,16 +256,18 @@ module vigor_config #(
       set_valid <= 1'b0;
     end else begin
       set_valid <= 1'b0;
-      if (do_write) begin
-        case (address_next)
+      if (write_last) begin
+        case (request_address)
           ADDRESS_CONTROL: begin
-            enable <= value_next[0];
+            enable <= word_byte[0];
           end
           ADDRESS_NET_DELAY: begin
-            net_delay <= value_next[21:0];
+            if (delay_in_range) begin
+              net_delay <= {request_value[21:8], word_byte};
+            end
           end
           ADDRESS_TIME_SET: begin
-            time_set  <= value_next;
+            time_set  <= {request_value[31:8], word_byte};
             set_valid <= 1'b1;
           end
           default: ;
@@ -344,7 +353,7 @@ module vigor_config #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[c] <= '0;
-      end else if (do_write && address_counter && (counter_index == 5'(c))) begin
+      end else if (write_last && (request_address == ADDRESS_COUNTER_FIRST + 8'(c))) begin
         counter[c] <= '0;
       end else if (counter_sum[c][16]) begin
         counter[c] <= '1;
@@ -360,12 +369,12 @@ module vigor_config #(
       decode_cycles <= '0;
       codewords     <= '0;
     end else begin
-      if (do_write && (address_next == ADDRESS_DECODE_CYCLES)) begin
+      if (write_last && (request_address == ADDRESS_DECODE_CYCLES)) begin
         decode_cycles <= '0;
       end else if (decode_busy && !(&decode_cycles)) begin
         decode_cycles <= decode_cycles + 1'b1;
       end
-      if (do_write && (address_next == ADDRESS_CODEWORDS)) begin
+      if (write_last && (request_address == ADDRESS_CODEWORDS)) begin
         codewords <= '0;
       end else if (codeword_event && !(&codewords)) begin
         codewords <= codewords + 1'b1;

@@ -27,10 +27,10 @@ module vigor_enc_coder (
   logic [3:0]  offset [4];
   logic [15:0] chunk;
   logic [4:0]  chunk_count;
-  logic [47:0] packed_bits;
+  logic [63:0] packed_bits;
   logic [5:0]  fill;
-  logic [47:0] base_bits;
-  logic [4:0]  base_fill;
+  logic [63:0] base_bits;
+  logic [5:0]  base_fill;
 
   // Dispersal and convolutional code, four bits a step, bit 3 first.
   // history[0] is the previous bit, history[5] the one six bits back.
@@ -91,24 +91,26 @@ module vigor_enc_coder (
     chunk_count = {1'b0, offset[3]} + {2'd0, kept[3]};
   end
 
-  // Word packing, oldest bit in bit 47. Bits past the fill level are zero.
+  // Word packing, oldest bit in bit 63. Bits past the fill level are zero.
+  // A step is allowed below 48 bits whether or not a word leaves, so that
+  // the output handshake stops at the packer.
   assign word_valid = fill[5];
-  assign word_data  = packed_bits[47:16];
-  assign step_ready = !fill[5] || word_take;
+  assign word_data  = packed_bits[63:32];
+  assign step_ready = !(fill[5] && fill[4]);
   assign empty      = (fill == 6'd0);
-  assign base_bits  = word_take ? {packed_bits[15:0], 32'd0} : packed_bits;
-  assign base_fill  = fill[4:0];
+  assign base_bits  = word_take ? {packed_bits[31:0], 32'd0} : packed_bits;
+  assign base_fill  = word_take ? {1'b0, fill[4:0]} : fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packed_bits <= '0;
       fill        <= '0;
     end else if (step) begin
-      packed_bits <= base_bits | ({chunk, 32'd0} >> base_fill);
-      fill        <= {1'b0, base_fill} + {1'b0, chunk_count};
+      packed_bits <= base_bits | ({chunk, 48'd0} >> base_fill);
+      fill        <= base_fill + {1'b0, chunk_count};
     end else if (word_take) begin
       packed_bits <= base_bits;
-      fill        <= {1'b0, base_fill};
+      fill        <= base_fill;
     end
   end
 

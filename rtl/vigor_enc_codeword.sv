@@ -70,12 +70,12 @@ module vigor_enc_codeword (
   logic        spare_clk;
   logic [63:0] current_bits;
   logic [4:0]  current_nibbles;
+  logic        current_more;
+  logic        current_last;
   logic        current_load;
 
   assign busy       = (phase != PH_IDLE);
-  assign coding     = (phase == PH_FIRST) || (phase == PH_SECOND);
-  assign tail       = (phase == PH_TAIL0) || (phase == PH_TAIL1);
-  assign step       = step_ready && (tail || (coding && current_nibbles != 5'd0));
+  assign step       = step_ready && (tail || (coding && current_more));
   assign last_block_step = (block_step == 3'd7);
 
   // Fetch, one word ahead
@@ -110,7 +110,7 @@ module vigor_enc_codeword (
     spare_word <= spare_next;
   end
 
-  assign current_load = spare_full && (current_nibbles == 5'd0 || (step && coding && current_nibbles == 5'd1));
+  assign current_load = spare_full && (!current_more || (step && coding && current_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,25 +144,34 @@ module vigor_enc_codeword (
     end
   end
 
-  // Current word, bytes reordered so that the next nibble is in bits 63:60
+  // Current word, bytes reordered so that the next nibble is in bits 63:60.
+  // Flags for a nonzero count and a count of one are kept beside it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_bits    <= '0;
       current_nibbles <= '0;
+      current_more    <= 1'b0;
+      current_last    <= 1'b0;
     end else if (start) begin
       current_nibbles <= '0;
+      current_more    <= 1'b0;
+      current_last    <= 1'b0;
     end else if (current_load) begin
       current_nibbles <= 5'd16;
+      current_more    <= 1'b1;
+      current_last    <= 1'b0;
       for (int b = 0; b < 8; b++) begin
         current_bits[63-8*b -: 8] <= spare_word[8*b +: 8];
       end
     end else if (step && coding) begin
       current_bits    <= {current_bits[59:0], 4'd0};
       current_nibbles <= current_nibbles - 5'd1;
+      current_more    <= !current_last;
+      current_last    <= (current_nibbles == 5'd2);
     end
   end
 
-  // Block sequencer
+  // Block sequencer, coding and tail kept as flops beside the phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= PH_IDLE;
@@ -173,6 +182,8 @@ module vigor_enc_codeword (
       blocks_left   <= '0;
       block_step    <= '0;
       pi_index      <= '0;
+      coding        <= 1'b0;
+      tail          <= 1'b0;
       done          <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -185,6 +196,8 @@ module vigor_enc_codeword (
         blocks_left   <= {1'b0, l1};
         block_step    <= '0;
         pi_index      <= pi1;
+        coding        <= 1'b1;
+        tail          <= 1'b0;
       end else begin
         case (phase)
           PH_FIRST,
@@ -201,6 +214,8 @@ module vigor_enc_codeword (
               end else if (last_block_step && blocks_left == 12'd1) begin
                 phase    <= PH_TAIL0;
                 pi_index <= 5'd8;
+                coding   <= 1'b0;
+                tail     <= 1'b1;
               end
             end
           end
@@ -212,6 +227,7 @@ module vigor_enc_codeword (
           PH_TAIL1: begin
             if (step) begin
               phase <= PH_FLUSH;
+              tail  <= 1'b0;
             end
           end
           PH_FLUSH: begin
@@ -221,7 +237,9 @@ module vigor_enc_codeword (
             end
           end
           default: begin
-            phase <= PH_IDLE;
+            phase  <= PH_IDLE;
+            coding <= 1'b0;
+            tail   <= 1'b0;
           end
         endcase
       end

@@ -72,6 +72,10 @@ module vigor_encoder (
   logic [3:0]  div_count;
   logic [2:0]  div_partial;
   logic        div_subtract;
+  logic [9:0]  div_bits_next;
+  logic [1:0]  div_remainder_next;
+  logic        divide_last;
+  logic        sub_starting;
   logic        desc_legal;
   logic        desc_format_ok;
   logic        desc_legal_now;
@@ -199,7 +203,7 @@ module vigor_encoder (
           end
         end
         ST_DESC_CHECK: begin
-          if (desc_legal_now) begin
+          if (desc_legal) begin
             state <= ST_DESC_SCAN;
           end else begin
             state <= ST_DESC_WRITE;
@@ -261,8 +265,10 @@ module vigor_encoder (
   end
 
   // Descriptor capture and division of the length by three
-  assign div_partial  = {div_remainder, div_bits[9]};
-  assign div_subtract = (div_partial >= 3'd3);
+  assign div_partial        = {div_remainder, div_bits[9]};
+  assign div_subtract       = (div_partial >= 3'd3);
+  assign div_bits_next      = {div_bits[8:0], div_subtract};
+  assign div_remainder_next = div_subtract ? div_partial[1:0] - 2'd3 : div_partial[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,30 +295,35 @@ module vigor_encoder (
       end
     end else if (state == ST_DESC_DIVIDE) begin
       div_count <= div_count + 4'd1;
-      div_bits  <= {div_bits[8:0], div_subtract};
-      if (div_subtract) begin
-        div_remainder <= div_partial[1:0] - 2'd3;
-      end else begin
-        div_remainder <= div_partial[1:0];
-      end
+      div_bits      <= div_bits_next;
+      div_remainder <= div_remainder_next;
     end
   end
 
-  // EEP only, option A or B, a whole number of units, and 1 to 255 of them
+  // EEP only, option A or B, a whole number of units, and 1 to 255 of them.
+  // The check runs in the last division step on the quotient being formed,
+  // so that the check state starts from registered results.
   assign desc_format_ok = desc_tpl[5] && (desc_tpl[4:3] == 2'd0)
                         && (desc_tpl[2] ? (desc_length[4:0] == 5'd0) : (desc_length[2:0] == 3'd0))
-                        && (div_remainder == 2'd0) && (div_bits != 10'd0) && (div_bits[9:8] == 2'd0);
+                        && (div_remainder_next == 2'd0) && (div_bits_next != 10'd0)
+                        && (div_bits_next[9:8] == 2'd0);
   assign desc_end       = {4'd0, desc_sad} + {1'd0, profile_size};
 
   assign desc_legal_now = desc_format_ok && (desc_end <= CIF_UNITS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_legal <= 1'b0;
-      new_end    <= '0;
-    end else if (state == ST_DESC_CHECK) begin
-      desc_legal <= desc_legal_now;
-      new_end    <= desc_end;
+      divide_last  <= 1'b0;
+      sub_starting <= 1'b0;
+      desc_legal   <= 1'b0;
+      new_end      <= '0;
+    end else begin
+      divide_last  <= (state == ST_DESC_DIVIDE) && (div_count == 4'd8);
+      sub_starting <= (state == ST_FILL) && (word_index >= target) && best_valid;
+      if (divide_last) begin
+        desc_legal <= desc_legal_now;
+        new_end    <= desc_end;
+      end
     end
   end
 
@@ -352,7 +363,7 @@ module vigor_encoder (
   localparam logic [1:0] SCAN_INSERT = 2'd1;
   localparam logic [1:0] SCAN_SEARCH = 2'd2;
 
-  assign scan_start_load   = (state == ST_DESC_CHECK) && desc_legal_now;
+  assign scan_start_load   = (state == ST_DESC_CHECK) && desc_legal;
   assign scan_start_insert = (state == ST_DESC_WRITE) && desc_legal && !conflict;
   assign scan_start_search = (state == ST_FIC_START) || (state == ST_SUB_START);
   assign scan_busy         = scan_issue || stage_active;
@@ -428,11 +439,11 @@ module vigor_encoder (
   end
 
   always_comb begin
-    if (state == ST_DESC_CHECK) begin
+    if (divide_last) begin
       profile_option_b = desc_tpl[2];
       profile_level    = desc_tpl[1:0];
-      profile_n        = div_bits[7:0];
-    end else if (state == ST_SUB_START) begin
+      profile_n        = div_bits_next[7:0];
+    end else if (sub_starting) begin
       profile_option_b = best_option_b;
       profile_level    = best_level;
       profile_n        = best_n;

@@ -40,8 +40,8 @@ module vigor_release_buffer (
   localparam logic [1:0] StateFull    = 2'd2;
   localparam logic [1:0] StateReading = 2'd3;
 
-  logic [12:0] rd_linear;
-  logic [12:0] wr_linear;
+  logic [10:0] rd_address;
+  logic [10:0] wr_address;
   logic [1:0]  rd_macro;
   logic [1:0]  wr_macro;
   logic [2:0]  macro_req;
@@ -54,11 +54,25 @@ module vigor_release_buffer (
   logic        read_issued;
   logic [7:0]  field_clk;
 
-  // Linear word, slot x 768 + word. Macro index is linear div 2048.
-  assign rd_linear = {rd_slot, 9'd0} + {1'b0, rd_slot, 8'd0} + {3'd0, rd_word};
-  assign wr_linear = {wr_slot, 9'd0} + {1'b0, wr_slot, 8'd0} + {3'd0, wr_word};
-  assign rd_macro  = rd_linear[12:11];
-  assign wr_macro  = wr_linear[12:11];
+  // Linear word, slot x 768 + word. The macro is linear div 2048 and the
+  // address the sum modulo 2048.
+  assign rd_address = {rd_slot[1:0], 9'd0} + {rd_slot, 8'd0} + {1'b0, rd_word};
+  assign wr_address = {wr_slot[1:0], 9'd0} + {wr_slot, 8'd0} + {1'b0, wr_word};
+
+  // The macro follows from the slot and the top word bits alone, so the
+  // write stall does not wait for the address sum
+  function automatic logic [1:0] macro_of(input logic [2:0] slot, input logic [1:0] word_top);
+    case (slot)
+      3'd0, 3'd1: macro_of = 2'd0;
+      3'd2:       macro_of = word_top[1] ? 2'd1 : 2'd0;
+      3'd3, 3'd4: macro_of = 2'd1;
+      3'd5:       macro_of = (word_top != 2'd0) ? 2'd2 : 2'd1;
+      default:    macro_of = 2'd2;
+    endcase
+  endfunction
+
+  assign rd_macro = macro_of(rd_slot, rd_word[9:8]);
+  assign wr_macro = macro_of(wr_slot, wr_word[9:8]);
 
   // Read first, a write to the same macro waits
   assign wr_ready = !(rd_req && (rd_macro == wr_macro));
@@ -71,7 +85,7 @@ module vigor_release_buffer (
     assign write_hit     = wr_valid && wr_ready && (wr_macro == 2'(m));
     assign macro_req[m]  = read_hit || write_hit;
     assign macro_we[m]   = !read_hit;
-    assign macro_addr[m] = read_hit ? rd_linear[10:0] : wr_linear[10:0];
+    assign macro_addr[m] = read_hit ? rd_address : wr_address;
 
     vigor_sram_2048x64 u_sram (
       .clk     (clk),

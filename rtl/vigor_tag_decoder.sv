@@ -72,6 +72,11 @@ module vigor_tag_decoder (
   phase_t      phase;
   logic        take;
   logic        first;
+  logic        byte_valid;
+  logic [7:0]  byte_data;
+  logic        byte_first;
+  logic        byte_last;
+  logic        byte_ready;
 
   // Packet state
   logic        claimed;
@@ -149,11 +154,28 @@ module vigor_tag_decoder (
   logic [2:0]  scan_slot;
   logic        duplicate;
 
+  // Input register, refilled in the cycle its byte is used
+  assign byte_ready = ((phase == Idle) && !commit_valid && !abandon_valid)
+                   || ((phase == Packet) && !word_pending);
+  assign af_ready   = !byte_valid || byte_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_valid <= 1'b0;
+      byte_data  <= '0;
+      byte_first <= 1'b0;
+      byte_last  <= 1'b0;
+    end else if (af_ready) begin
+      byte_valid <= af_valid;
+      byte_data  <= af_byte;
+      byte_first <= af_first;
+      byte_last  <= af_last;
+    end
+  end
+
   // Byte handshake
-  assign af_ready = ((phase == Idle) && !commit_valid && !abandon_valid)
-                 || ((phase == Packet) && !word_pending);
-  assign take     = af_valid && af_ready && ((phase == Packet) || af_first);
-  assign first    = (phase == Idle);
+  assign take  = byte_valid && byte_ready && ((phase == Packet) || byte_first);
+  assign first = (phase == Idle);
 
   // CRC over every byte, checked by its residue at the end
   assign crc_start = first ? 16'hFFFF : crc;
@@ -161,7 +183,7 @@ module vigor_tag_decoder (
   always_comb begin
     crc_next = crc_start;
     for (int i = 7; i >= 0; i--) begin
-      if (crc_next[15] ^ af_byte[i]) begin
+      if (crc_next[15] ^ byte_data[i]) begin
         crc_next = {crc_next[14:0], 1'b0} ^ 16'h1021;
       end else begin
         crc_next = {crc_next[14:0], 1'b0};
@@ -174,14 +196,14 @@ module vigor_tag_decoder (
   assign af_bad_now   = first ? 1'b0 : af_bad;
   assign header_byte  = (header_now != HeaderBytes);
   assign payload_byte = !header_byte && (payload_left != 16'd0);
-  assign item_word    = {field, af_byte};
+  assign item_word    = {field, byte_data};
 
   always_comb begin
     case (header_now)
-      4'd0:    header_error = (af_byte != 8'h41);
-      4'd1:    header_error = (af_byte != 8'h46);
-      4'd8:    header_error = !af_byte[7];
-      4'd9:    header_error = (af_byte != 8'h54);
+      4'd0:    header_error = (byte_data != 8'h41);
+      4'd1:    header_error = (byte_data != 8'h46);
+      4'd8:    header_error = !byte_data[7];
+      4'd9:    header_error = (byte_data != 8'h54);
       default: header_error = 1'b0;
     endcase
   end
@@ -208,7 +230,7 @@ module vigor_tag_decoder (
   assign stream_words    = (stream_bytes + 16'd7) >> 3;
   assign data_end        = {6'd0, data_ptr} + stream_words;
   assign descriptor      = value_byte && (item_kind == KindStream) && (value_index == 7'd2);
-  assign descriptor_word = {19'd0, data_ptr, stream_bytes[12:0], af_byte[7:2], field[9:0], field[15:10]};
+  assign descriptor_word = {19'd0, data_ptr, stream_bytes[12:0], byte_data[7:2], field[9:0], field[15:10]};
 
   // FIC bytes and stream bytes fill word lanes
   assign lane_write = value_byte
@@ -240,7 +262,7 @@ module vigor_tag_decoder (
     end
 
     if (value_byte && (item_kind == KindPointer) && (value_index < 7'd4)) begin
-      if (af_byte != ProtocolDeti[{~value_index[1:0], 3'b000} +: 8]) begin
+      if (byte_data != ProtocolDeti[{~value_index[1:0], 3'b000} +: 8]) begin
         eti_new = 1'b1;
       end
     end
@@ -248,25 +270,25 @@ module vigor_tag_decoder (
     if (value_byte && (item_kind == KindDeti)) begin
       case (value_index)
         7'd0: begin
-          if (!af_byte[7] || !af_byte[6]) begin
+          if (!byte_data[7] || !byte_data[6]) begin
             eti_new = 1'b1;
           end
-          if (af_byte[5] && (value_left < 16'd113)) begin
+          if (byte_data[5] && (value_left < 16'd113)) begin
             eti_new = 1'b1;
           end
         end
         7'd1: begin
-          if ((af_byte >= 8'd250) || (count_high >= 5'd20)) begin
+          if ((byte_data >= 8'd250) || (count_high >= 5'd20)) begin
             eti_new = 1'b1;
           end
         end
         7'd3: begin
-          if (af_byte[7:6] != 2'b01) begin
+          if (byte_data[7:6] != 2'b01) begin
             eti_new = 1'b1;
           end
         end
         7'd13: begin
-          if ({frame_ticks[15:0], af_byte} >= TicksPerSecond) begin
+          if ({frame_ticks[15:0], byte_data} >= TicksPerSecond) begin
             eti_new = 1'b1;
           end
         end
@@ -280,7 +302,9 @@ module vigor_tag_decoder (
     end
   end
 
-  assign write_ok = claimed && !af_bad && !eti_bad && !eti_new;
+  // A word completed by a failing byte is still written, since the slot
+  // is abandoned at the end anyway
+  assign write_ok = claimed && !af_bad && !eti_bad;
 
   // Lowest free slot
   always_comb begin
@@ -411,19 +435,19 @@ module vigor_tag_decoder (
         if (item_kind == KindDeti) begin
           case (value_index)
             7'd0: begin
-              count_high <= af_byte[4:0];
+              count_high <= byte_data[4:0];
               fill_addr  <= FirstFicWord;
               lane       <= '0;
             end
             7'd1: begin
               frame_count <= {count_high, 8'd0} - {6'd0, count_high, 2'd0} - {7'd0, count_high, 1'd0}
-                           + {5'd0, af_byte};
+                           + {5'd0, byte_data};
             end
             7'd7, 7'd8, 7'd9, 7'd10: begin
-              frame_seconds <= {frame_seconds[23:0], af_byte};
+              frame_seconds <= {frame_seconds[23:0], byte_data};
             end
             7'd11, 7'd12, 7'd13: begin
-              frame_ticks <= {frame_ticks[15:0], af_byte};
+              frame_ticks <= {frame_ticks[15:0], byte_data};
             end
             default: begin
             end
@@ -458,19 +482,20 @@ module vigor_tag_decoder (
     end else begin
       if (word_pending && wr_ready) begin
         word_pending <= 1'b0;
-        word_data    <= '0;
       end
 
-      if (take && lane_write) begin
-        word_data[{lane, 3'b000} +: 8] <= af_byte;
+      // Lane 0 clears the rest, so a short last word is zero filled and
+      // the data never waits for wr_ready
+      if (take && lane_write && (lane == 3'd0)) begin
+        word_data <= {56'd0, byte_data};
+      end else if (take && lane_write) begin
+        word_data[{lane, 3'b000} +: 8] <= byte_data;
       end
 
       if (take && word_done) begin
         word_addr <= fill_addr;
         if (write_ok) begin
           word_pending <= 1'b1;
-        end else begin
-          word_data <= '0;
         end
       end
 
@@ -535,12 +560,12 @@ module vigor_tag_decoder (
         Idle: begin
           if (take) begin
             claim_valid <= free_any;
-            phase       <= af_last ? Flush : Packet;
+            phase       <= byte_last ? Flush : Packet;
           end
         end
 
         Packet: begin
-          if (take && af_last) begin
+          if (take && byte_last) begin
             phase <= Flush;
           end
         end
