@@ -6,10 +6,14 @@ include = "signoff/vigor_mfe.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The final stage by default; -D stage=5_place judges an earlier database
+[vars]
+stage = "9_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -54,3 +58,43 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "net_rst_n", "ref_rst_n"]
+reason = "asynchronous reset inputs, released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset_sync.stage2", "u_net_reset_sync.stage2", "u_ref_reset_sync.stage2"]
+reason = "a domain's synchronized reset enters each peer domain through a vigor_sync and is applied there synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rx_event_gray", "u_config_fifo.read_gray", "u_config_fifo.read_binary*", "u_config_fifo.u_write_gray_sync.d",
+          "u_edi_fifo.read_gray", "u_edi_fifo.read_binary*", "u_edi_fifo.u_write_gray_sync.d",
+          "u_reply_fifo.read_gray", "u_reply_fifo.read_binary*", "u_reply_fifo.u_write_gray_sync.d",
+          "u_local_time.acknowledge", "u_local_time.request"]
+reason = "Gray-coded FIFO pointers and event counters, and the toggles of the local time handshake, each through vigor_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_edi_fifo.storage", "u_config_fifo.storage", "u_reply_fifo.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_local_time.snapshot_valid", "u_local_time.snapshot_ticks", "u_local_time.snapshot_seconds",
+          "u_local_time.snapshot_pending"]
+reason = "the ref-side snapshot is held while the acknowledge toggle crosses, and the core side loads it only after the toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_local_time.request_seconds", "u_local_time.request_set"]
+reason = "the TIME_SET value is held while the request toggle crosses, and the ref side loads it only after the toggle arrives"

@@ -1,0 +1,26 @@
+..
+   ==========================================================================
+   runs.rst : table of flow runs
+   ==========================================================================
+
+=========================
+Vigor-MFE runs
+=========================
+
+Each row is one run of the flow from a clean build folder. Slack is at the
+slow corner with 5% OCV and the clock uncertainties, with placement
+parasitics until routing. Hold is the worst hold slack of any clock.
+Overflow is the global router's, DRC the detailed router's marker count.
+Area is the standard-cell area of the stage's database.
+
+.. table:: Runs
+
+   ========= ========= ========== ============== =============== ========= ========= ====== ============
+   Run       Commit    Stage      WNS core/net   TNS core/net    Hold      Overflow  DRC    Cell area
+                                  (ns)           (ns)            (ns)                         (mm2)
+   ========= ========= ========== ============== =============== ========= ========= ====== ============
+   place-01  a2bb337   placement  -12.24/-11.32  -7560/-4672     -0.386    n/a       n/a    1.29
+   ========= ========= ========== ============== =============== ========= ========= ====== ============
+
+Records of the runs that decided something are in this folder, one file a
+run.
