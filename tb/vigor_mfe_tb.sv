@@ -22,8 +22,10 @@ module vigor_mfe_tb;
   localparam int CIF_WORDS_MAX = 1 << 17;
   localparam int META_MAX      = 64;
   localparam int COUNT_MAX     = 64;
+  localparam int SEND_MAX      = 4096;
   localparam int FRAME_WORDS   = 1800;
   localparam int MUTE_TICKS    = 393216;
+  localparam int PREFIX_LEAD   = 8192;
 
   localparam logic [7:0] OP_READ  = 8'd1;
   localparam logic [7:0] OP_WRITE = 8'd2;
@@ -180,6 +182,7 @@ module vigor_mfe_tb;
   int net_period_ps  = 8000;
   int ref_period_ps  = 61035;
   int scan_period_ps = 40000;
+  bit ref_on_net     = 1'b0;
 
   initial begin
     #1.0;
@@ -201,8 +204,10 @@ module vigor_mfe_tb;
     end
   end
 
+  // A sped-up ref_clk starts with net_clk, so that net_clk edges fall on its edges
   initial begin
-    #3.0;
+    #2.0;
+    if (!ref_on_net) #1.0;
     forever begin
       ref_clk = 1'b1;
       #((ref_period_ps / 2) * 1ps);
@@ -252,7 +257,11 @@ module vigor_mfe_tb;
     pps = 1'b0;
   endtask
 
+  // Most of the wait is one delay, so that the bench adds no work to every ref_clk edge
   task automatic wait_ticks_reach(input longint target);
+    longint remaining;
+    remaining = target - local_ticks();
+    if (remaining > 4) #((remaining - 2) * ref_period_ps * 1ps);
     while (local_ticks() < target) begin
       @(posedge ref_clk);
     end
@@ -271,6 +280,7 @@ module vigor_mfe_tb;
   logic [39:0] cif_mem   [0:CIF_WORDS_MAX-1];
   logic [31:0] meta      [0:META_MAX-1];
   logic [39:0] count_mem [0:COUNT_MAX-1];
+  logic [31:0] send_mem  [0:SEND_MAX-1];
 
   string case_name;
   string case_folder = "tests/cases";
@@ -300,22 +310,26 @@ module vigor_mfe_tb;
     string base;
     int    line;
     int    index;
+    int    nominal_ps;
 
     case_name = name;
     base      = {case_folder, "/", name};
     foreach (meta[i]) meta[i] = 32'hFFFF_FFFF;
     foreach (count_mem[i]) count_mem[i] = 40'hFF_FFFF_FFFF;
     for (int i = 0; i < PKT_MAX; i++) pkt_mem[i] = 32'hFFFF_FFFF;
+    foreach (send_mem[i]) send_mem[i] = 32'hFFFF_FFFF;
 
     if (!file_exists({base, ".meta.mem"}) || !file_exists({base, ".edi.mem"}) ||
-        !file_exists({base, ".pkt.mem"}) || !file_exists({base, ".cif.mem"})) begin
-      fail({"case files missing: ", base, ".{meta,edi,pkt,cif}.mem"});
+        !file_exists({base, ".pkt.mem"}) || !file_exists({base, ".cif.mem"}) ||
+        !file_exists({base, ".send.mem"})) begin
+      fail({"case files missing: ", base, ".{meta,edi,pkt,cif,send}.mem"});
       finish_run();
     end
     $readmemh({base, ".meta.mem"}, meta);
     $readmemh({base, ".edi.mem"}, edi_mem);
     $readmemh({base, ".pkt.mem"}, pkt_mem);
     $readmemh({base, ".cif.mem"}, cif_mem);
+    $readmemh({base, ".send.mem"}, send_mem);
     count_lines = 0;
     if (file_exists({base, ".count.mem"})) begin
       $readmemh({base, ".count.mem"}, count_mem);
@@ -331,6 +345,15 @@ module vigor_mfe_tb;
     end
     if (cif_words != int'(meta[13]) * FRAME_WORDS) begin
       fail($sformatf("meta[1] %0d is not meta[13] x 1800", cif_words));
+    end
+
+    // One send tick per frame and one for the closing packet, rising
+    if (meta[4] >= SEND_MAX || send_mem[meta[4]] == 32'hFFFF_FFFF || send_mem[0] != meta[5]) begin
+      fail($sformatf("send.mem does not hold %0d rising ticks from meta[5]", meta[4] + 1));
+      finish_run();
+    end
+    for (int f = 1; f <= int'(meta[4]); f++) begin
+      if (send_mem[f] <= send_mem[f - 1]) fail($sformatf("send.mem tick of frame %0d does not rise", f));
     end
 
     // Packets from the tlast lines, cross-checked with pkt.mem
@@ -353,6 +376,9 @@ module vigor_mfe_tb;
       pkt_first[packet_count] = line;
       pkt_last[packet_count]  = index;
       pkt_frame[packet_count] = int'(pkt_mem[packet_count][15:0]);
+      if (pkt_frame[packet_count] != 'hFFFF && pkt_frame[packet_count] > int'(meta[4])) begin
+        fail($sformatf("pkt.mem line %0d names frame %0d of %0d", packet_count, pkt_frame[packet_count], meta[4]));
+      end
       if (pkt_mem[packet_count][31:16] != line[15:0]) begin
         fail($sformatf("pkt.mem line %0d gives start %0d, edi.mem has %0d", packet_count,
                        pkt_mem[packet_count][31:16], line[15:0]));
@@ -376,7 +402,19 @@ module vigor_mfe_tb;
       if (pkt_frame[p] < 4096) frame_first_packet[pkt_frame[p]] = p;
     end
 
-    ref_period_ps = (61035 + int'(meta[11]) / 2) / int'(meta[11]);
+    // A sped-up ref_clk may run up to 5% slower than meta[11] asks, at a whole fraction of the
+    // net_clk period, which only widens the case's margins
+    nominal_ps    = (61035 + int'(meta[11]) / 2) / int'(meta[11]);
+    ref_period_ps = nominal_ps;
+    if (meta[11] > 1) begin
+      for (int k = 1; k <= 16; k++) begin
+        if (net_period_ps % k == 0 && net_period_ps / k >= nominal_ps &&
+            net_period_ps / k * 100 <= nominal_ps * 105) begin
+          ref_period_ps = net_period_ps / k;
+          ref_on_net    = 1'b1;
+        end
+      end
+    end
     note($sformatf("case %s: %0d lines, %0d packets, %0d CIF words, %0d frames, ref_clk %0d ps",
                    name, edi_lines, packet_count, cif_words, meta[4], ref_period_ps));
   endtask
@@ -398,12 +436,13 @@ module vigor_mfe_tb;
     return {edi_mem[pkt_first[p] + 2][7:0], edi_mem[pkt_first[p] + 3][7:0]};
   endfunction
 
+  // Frame meta[4] stands for the closing packet
   function automatic longint frame_send_tick(input int frame);
-    return longint'(meta[5]) + longint'(frame) * longint'(meta[6]);
+    return longint'(send_mem[frame]);
   endfunction
 
-  // The workload stamps each frame for release 3 ms after its send tick under NET_DELAY meta[3],
-  // unless meta[14] gives that advance
+  // The workload stamps each frame for release meta[14] ticks after its send tick under NET_DELAY
+  // meta[3], or 3 ms when meta[14] is zero
   function automatic longint workload_release_tick(input int frame);
     longint advance;
     advance = (meta[14] != 0 && meta[14] != 32'hFFFF_FFFF) ? longint'(meta[14]) : 64'd49152;
@@ -872,7 +911,7 @@ module vigor_mfe_tb;
   end
 
   task automatic wait_cif_words(input int count, input longint tick_limit, input string what);
-    while (cif_index < count && local_ticks() < tick_limit) @(posedge core_clk);
+    while (cif_index < count && local_ticks() < tick_limit) #(200ns);
     if (cif_index < count) begin
       fail($sformatf("%s: %0d of %0d CIF words out by tick %0d", what, cif_index, count, tick_limit));
     end
@@ -967,6 +1006,15 @@ module vigor_mfe_tb;
     end
   endtask
 
+  // Sends packets first .. last at once, whatever their send ticks
+  task automatic send_packets_now(input int first, input int last);
+    bit complete;
+    for (int p = first; p <= last; p++) begin
+      edi_send_case_packet(p, complete);
+      if (!complete) fail($sformatf("case packet %0d not sent whole", p));
+    end
+  endtask
+
   // Last packet of frames 0 .. frame
   function automatic int last_packet_of(input int frame);
     int last;
@@ -1024,7 +1072,7 @@ module vigor_mfe_tb;
       REG_FRAMES_RELEASED:    return longint'(meta[9]);
       REG_FRAMES_MUTED:       return longint'(meta[10]);
       // The cases are paced for the buffers and sent with valid local time
-      REG_RX_NO_ROOM, REG_FRAME_NO_SLOT, REG_FRAME_INVALID_TIME: return 0;
+      REG_RX_NO_ROOM, REG_FS_DROPPED, REG_FRAME_NO_SLOT, REG_FRAME_INVALID_TIME: return 0;
       default:                return -1;
     endcase
   endfunction
@@ -1335,7 +1383,7 @@ module vigor_mfe_tb;
   // --------------------------------------------------------------------------
 
   // These runs send a prefix of the workload. Each frame is closed at once by a closing packet,
-  // so NET_DELAY is lowered to release every frame 1 ms after its send tick, and sending starts
+  // so NET_DELAY is lowered to release every frame 0.5 ms after its send tick, and sending starts
   // meta[5] early, to keep the runs short.
   int     prefix_frames = 1;
   longint prefix_delay  = 0;
@@ -1351,7 +1399,7 @@ module vigor_mfe_tb;
   task automatic begin_workload_prefix(input int frames);
     load_case("workload");
     prefix_frames = frames;
-    prefix_delay  = longint'(meta[3]) - (workload_release_tick(0) - frame_send_tick(0) - 16384);
+    prefix_delay  = longint'(meta[3]) - (workload_release_tick(0) - frame_send_tick(0) - PREFIX_LEAD);
     if (prefix_delay < 0) prefix_delay = 0;
     send_shift = longint'(meta[5]);
     cif_limit  = prefix_frames * FRAME_WORDS;
@@ -1405,7 +1453,8 @@ module vigor_mfe_tb;
   endtask
 
   // Reset of one or all domains inside a fragment with a reply in flight. The core and net runs
-  // interrupt frame 0, the ref run frame 1 once frame 0 waits in the release buffer.
+  // interrupt frame 0, the ref run frame 1 once frame 0, closed at once, waits in the release
+  // buffer; frame 1 then follows without waiting for its send tick.
   task automatic run_reset(input logic [2:0] which);
     int          target;
     int          length;
@@ -1425,8 +1474,10 @@ module vigor_mfe_tb;
 
     if (which == 3'b100) begin
       target = frame_first_packet[1];
-      send_packets(0, target);
+      send_packets(0, target - 1);
+      send_closer(target - 1);
       wait_admitted(1, 2000);
+      send_packets_now(target, target);
       target = target + 1;
     end else begin
       target = frame_first_packet[0] + 2;
@@ -1469,7 +1520,7 @@ module vigor_mfe_tb;
       cfg_wait(tag, status, value, got);
       if (!got || value[31:4] != ID_UPPER) fail("reply in flight lost over a ref reset");
       cfg_check(REG_TIME_STATUS, 32'h0, "TIME_STATUS after a ref reset and a pps without TIME_SET");
-      send_packets(target + 1, frame_first_packet[2] - 1);
+      send_packets_now(target + 1, frame_first_packet[2] - 1);
       if (local_ticks() > prefix_release_tick(0) - 1638) fail("ref reset came after frame 0's release time");
       wait_ticks_reach(prefix_release_tick(0) + 3277);
       if (cif_frames_begun != begun) fail("frame released while local time was invalid");

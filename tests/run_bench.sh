@@ -84,6 +84,8 @@ fi
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
+# A failed build must not leave the previous binary to run
+rm -f "$build/obj/vigor_mfe_tb"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL --top-module vigor_mfe_tb -Mdir "$build/obj" -o vigor_mfe_tb \
   tb/vigor_mfe_tb.sv rtl/*.sv ${BENCH_EXTRA:-} "${kit_models[@]}" > "$build/build.log" 2>&1

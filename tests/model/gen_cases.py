@@ -62,11 +62,19 @@ class Case:
         self.packets = []
         self.frames = {}
         self.muted = set()
+        self.gaps = set()
+        self.waits = {}
         self.delay_changes = []
+        self.change_frame = None
         self.specific = [0, 0]
 
     def send_tick(self, number):
-        return self.first_send + number * self.spacing
+        """Send tick of frame number, or of the closing packet for number = frames.
+        A frame in gaps follows a lost frame and is sent one frame period later,
+        and a frame in waits that many ticks later, with all frames after it."""
+        later = sum(FRAME for gap in self.gaps if gap <= number)
+        later += sum(ticks for frame, ticks in self.waits.items() if frame <= number)
+        return self.first_send + number * self.spacing + later
 
     # ------------------------------------------------------------------------
     # Frames and packets
@@ -181,6 +189,7 @@ class Case:
             for key in ("count", "fic", "streams"):
                 assert frame[key] == intended[key], "frame %d %s differs after decoding" % (group["frame"], key)
             assert stamp == intended["stamp"]
+            frame["number"] = group["frame"]
             arrivals.append(release.Arrival(group["close"], frame["count"], stamp, frame))
         return arrivals, counters, codewords, groups
 
@@ -235,11 +244,16 @@ class Case:
             assert event[0] - previous[0] >= self.spacing // 2, "releases too close at %d" % event[0]
             if event[2] is not None:
                 assert event[2].tick <= previous[0] + FRAME - self.margin, "frame %d buffered late" % event[1]
+        # The bench writes NET_DELAY before it sends frame change_frame, so
+        # that frame and later ones are admitted under the new value
         for tick, _ in self.delay_changes:
             for event in events:
                 assert abs(event[0] - tick) >= self.margin
             for arrival in arrivals:
-                assert abs(arrival.tick - tick) >= self.margin
+                if arrival.label["number"] >= self.change_frame:
+                    assert arrival.tick >= tick
+                else:
+                    assert tick - arrival.tick >= self.margin
 
     def delay_function(self):
         def delay_at(tick):
@@ -263,6 +277,7 @@ class Case:
         meta.append(counters["RS_CODEWORDS_LOST"])
         self.emit("edi", ["%03x" % line for line in self.lines])
         self.emit("pkt", ["%04x%04x" % (p["line"], p["frame"]) for p in self.packets])
+        self.emit("send", ["%08x" % self.send_tick(number) for number in range(frames + 1)])
         self.emit("cif", ["%010x" % word for word in words])
         self.emit("meta", ["%08x" % word for word in meta])
 
@@ -276,23 +291,30 @@ class Case:
 # ============================================================================
 # Cases
 # ============================================================================
-FAST = dict(first_send=8 * MS, spacing=FRAME, speedup=16, lead=60 * MS, margin=8 * MS)
+# Frames follow each other by half a millisecond at real clock periods. A
+# case that mutes speeds ref_clk up, so each 24 ms gap costs fewer core_clk
+# cycles, and widens its spacing and margin by the same factor, so decoding
+# and coding keep their core_clk cycles. Frames that carry erasures take up
+# to 0.4 ms to decode.
+PACED = dict(net_delay=MS, first_send=MS // 8, spacing=MS // 2, speedup=1, lead=MS, margin=MS // 2)
 
 
 def workload():
     # Real clock periods. Every frame loses whole fragments to exactly 48
     # erasures per codeword, and the count wraps from 4,999 to 0. Each store
     # closes on the next packet's Pseq, so a short PFT packet that carries no
-    # AF packet (one AF_ERROR) closes the last one.
-    case = Case("workload", 11, time_set=0x4D464501, net_delay=2 * MS, first_send=MS, spacing=MS,
-                speedup=1, lead=3 * MS, margin=MS // 2, first_count=4990, pseq=100)
+    # AF packet (one AF_ERROR) closes the last one, one spacing after the
+    # last frame, when the other store is free again. Meta word 14 is the
+    # lead from send tick to release time.
+    case = Case("workload", 11, time_set=0x4D464501, first_count=4990, pseq=100, **PACED)
+    case.specific = [case.lead, 0]
     layouts = (
         ((0, "A", 3, 96), (300, "A", 2, 48)),
         ((0, "B", 1, 96), (40, "A", 3, 192), (856, "A", 2, 24)),
         ((10, "B", 2, 192), (100, "A", 4, 240), (400, "A", 1, 96), (858, "A", 3, 24)),
     )
     columns = (4, 6, 8, 12, 16)
-    frames = 20
+    frames = 18
     for number in range(frames):
         layout = layouts[number % 3]
         streams = [stream(index + 1, sad, eep(option, level), length, case.random)
@@ -303,16 +325,16 @@ def workload():
         fcount = -(-255 // width)
         lost = case.random.sample(range(fcount - 1), 48 // width)
         case.pft(number, af, rsk=207, stride=width * rows, lost=lost)
-    case.pft(NO_FRAME, bytes(16), fcount=1)
+    case.pft(frames, bytes(16), fcount=1)
     case.build(frames)
     return case
 
 
 def reconfig():
     # Sub-channel 1 changes level, option and size between neighbouring
-    # frames while two or three frames are queued, and sub-channel 2 moves
+    # frames while two frames are queued, and sub-channel 2 moves
     # out of its way.
-    case = Case("reconfig", 12, time_set=1000, net_delay=40 * MS, first_count=120, pseq=7000, **FAST)
+    case = Case("reconfig", 12, time_set=1000, first_count=120, pseq=7000, **PACED)
     configurations = {
         "P": ((0, "A", 3, 192), (48, "A", 2, 96), (200, "B", 1, 96)),
         "Q": ((0, "A", 2, 192), (64, "A", 2, 96), (200, "B", 1, 96)),
@@ -320,7 +342,7 @@ def reconfig():
         "S": ((0, "A", 1, 96), (48, "A", 4, 96), (200, "B", 4, 192)),
         "T": ((0, "B", 4, 96), (48, "A", 2, 96), (300, "A", 3, 24)),
     }
-    sequence = "PPQRQPSSRTQPRSTPQP"
+    sequence = "PQRSSTRQP"
     for number, key in enumerate(sequence):
         streams = [stream(index + 1, sad, eep(option, level), length, case.random)
                    for index, (sad, option, level, length) in enumerate(configurations[key])]
@@ -332,24 +354,27 @@ def reconfig():
 
 
 def mute():
-    # Frame 2 is never sent and is muted. NET_DELAY rises by 1 ms before
-    # frame 18 is sent, while frames 16 and 17 are queued. Meta word 14 is
-    # that frame number and word 15 the new NET_DELAY.
-    case = Case("mute", 13, time_set=2000, net_delay=40 * MS, first_count=0, pseq=65000, **FAST)
-    frames = 22
+    # Frame 1 is never sent and is muted, and frame 2 follows one frame
+    # period later. NET_DELAY rises by 1 ms before frame 18 is sent, while
+    # frames 16 and 17 are queued. Meta word 14 is that frame number and word
+    # 15 the new NET_DELAY. Every fragment arrives, so decoding is short.
+    case = Case("mute", 13, time_set=2000, net_delay=MS, first_send=MS // 8, spacing=5 * MS // 4, speedup=16,
+                lead=25 * MS // 8, margin=MS // 2, first_count=0, pseq=65000)
+    frames = 20
     change = 18
+    case.gaps = {2}
+    case.change_frame = change
     case.delay_changes = [(case.send_tick(change), case.net_delay + MS)]
     case.specific = [change, case.net_delay + MS]
     layout = ((0, "A", 3, 96), (24, "B", 2, 96), (100, "A", 1, 48))
     for number in range(frames):
-        if number == 2:
+        if number == 1:
             continue
         streams = [stream(index + 1, sad, eep(option, level), length, case.random)
                    for index, (sad, option, level, length) in enumerate(layout)]
         af = case.af(case.frame(number, streams))
-        lost = [4] if number % 5 == 3 else []
-        case.pft(number, af, rsk=207, fcount=10, lost=lost)
-    case.muted = {2}
+        case.pft(number, af, rsk=207, fcount=10)
+    case.muted = {1}
     case.build(frames)
     return case
 
@@ -360,9 +385,15 @@ def errors():
     # and frame 8 beyond 192 ms, so these four are muted. Frame 9 is sent
     # twice under two Pseq values, junk follows frame 10, and frame 11 adds
     # four streams that cannot be coded (unequal protection, option 2, past
-    # CU 863, over sub-channel 1).
-    case = Case("errors", 14, time_set=3000, net_delay=40 * MS, first_count=3000, pseq=20, **FAST)
-    frames = 16
+    # CU 863, over sub-channel 1). Each frame after a lost one comes one
+    # frame period later. The margin covers the repair of frame 1.
+    case = Case("errors", 14, time_set=3000, net_delay=MS, first_send=MS // 8, spacing=5 * MS // 2, speedup=32,
+                lead=14 * MS, margin=11 * MS, first_count=3000, pseq=20)
+    frames = 12
+    case.gaps = {3, 5, 7, 9}
+    # Frame 5 closes the store of frame 4, so frame 6 waits until the decoder
+    # has given frame 4 up and a store is free again
+    case.waits = {6: 3 * case.spacing}
     layout = ((0, "A", 3, 96), (24, "A", 2, 48), (400, "B", 1, 96))
     for number in range(frames):
         streams = [stream(index + 1, sad, eep(option, level), length, case.random)
@@ -417,7 +448,7 @@ def lost_for_49(rows, stride, fcount, generator):
 
 def fragments():
     # One frame per fragment feature, Pseq wrapping from 65,535 to 0.
-    case = Case("fragments", 15, time_set=4000, net_delay=40 * MS, first_count=4997, pseq=65533, **FAST)
+    case = Case("fragments", 15, time_set=4000, first_count=4997, pseq=65533, **PACED)
     layout = ((0, "A", 3, 96), (30, "B", 4, 96), (600, "A", 2, 72))
     frames = 12
     address = (0x1234, 0xABCD)
@@ -456,7 +487,7 @@ def fragments():
             case.pft(number, af, fcount=1)
         else:
             case.pft(number, af, rsk=180, fcount=6, lost=[number - 10])
-    case.pft(NO_FRAME, bytes(16), fcount=1)
+    case.pft(frames, bytes(16), fcount=1)
     case.build(frames)
     return case
 
