@@ -110,3 +110,103 @@ ir: $(FLOW_OUT)/reports/5_place_power.txt
 
 $(FLOW_OUT)/reports/5_place_power.txt: $(FLOW_OUT)/5_place.odb flow/scripts/ir.tcl
 	$(call TIMED,ir) $(OPENROAD) -log $(FLOW_OUT)/logs/ir.log flow/scripts/ir.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and stream-out
+# ----------------------------------------------------------------------------
+CLOCK_COMMON := $(FLOW_COMMON) flow/scripts/clock_tree.tcl signoff/skew_schedule.toml
+
+$(STAMPS)/6_cts: $(FLOW_OUT)/5_place.odb FORCE
+	$(call stamp,$(FLOW_OUT)/5_place.odb $(CLOCK_COMMON) flow/scripts/cts.tcl)
+$(STAMPS)/7_groute: $(FLOW_OUT)/6_cts.odb FORCE
+	$(call stamp,$(FLOW_OUT)/6_cts.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
+$(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
+	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
+$(STAMPS)/9_final: $(FLOW_OUT)/8_route.odb FORCE
+	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
+
+$(FLOW_OUT)/6_cts.odb: $(STAMPS)/6_cts
+	$(call TIMED,6_cts) $(OPENROAD) -log $(FLOW_OUT)/logs/6_cts.log flow/scripts/cts.tcl
+
+$(FLOW_OUT)/7_groute.odb: $(STAMPS)/7_groute
+	ROUTE_STEP=global $(call TIMED,7_groute) $(OPENROAD) -log $(FLOW_OUT)/logs/7_groute.log flow/scripts/route.tcl
+
+$(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
+	ROUTE_STEP=detailed $(call TIMED,8_route) $(OPENROAD) -log $(FLOW_OUT)/logs/8_route.log flow/scripts/route.tcl
+
+$(FLOW_OUT)/9_final.odb: $(STAMPS)/9_final
+	$(call TIMED,9_final) $(OPENROAD) -log $(FLOW_OUT)/logs/9_final.log flow/scripts/final.tcl
+
+.PHONY: cts groute route final
+cts:    $(FLOW_OUT)/6_cts.odb
+groute: $(FLOW_OUT)/7_groute.odb
+route:  $(FLOW_OUT)/8_route.odb
+final:  $(FLOW_OUT)/9_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS by KLayout, with the kit's cells and SRAM layouts
+# ----------------------------------------------------------------------------
+# The technology file's LEF paths count from the DEF's folder, so it is
+# written there; streamed from elsewhere, the GDS would lose its vias.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_INPUTS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+# The SRAM layouts name bit-cell placeholders that hold no shapes
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: gds
+gds: $(FLOW_OUT)/9_final.gds
+
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW_OUT)/9_final.gds: $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/klayout.lyt
+	$(call TIMED,gds) klayout -zz -rd design_name=vigor_mfe -rd in_def=$(FLOW_OUT)/9_final.def \
+	  -rd in_files="$(GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_OUT)/logs/9_gds.log
+	@if grep -q 'ERROR' $(FLOW_OUT)/logs/9_gds.log; then rm -f $@; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Views for the chip level
+# ----------------------------------------------------------------------------
+VIEW_CORNERS ?= slow fast
+
+.PHONY: views
+views: $(FLOW_OUT)/9_final.odb
+	@mkdir -p $(FLOW_OUT)/views
+	VIEW=layout $(call TIMED,views_layout) $(OPENROAD) -log $(FLOW_OUT)/logs/views_layout.log flow/scripts/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW=$$corner $(OPENROAD) -log $(FLOW_OUT)/logs/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Clock and layout measurements
+# ----------------------------------------------------------------------------
+# Sign-off does not measure these. CHECK_STAGE picks the database; limits
+# may be passed as MAX_INSERTION_NS, MAX_SKEW_NS, MAX_HOLD_PCT, MAX_UTIL_PCT.
+CHECK_STAGE ?= 9_final
+export CHECK_STAGE
+
+.PHONY: check-clocks
+check-clocks:
+	@failed=0; \
+	CHECK_MODE=func $(OPENROAD) -log $(FLOW_OUT)/logs/check_clocks_func.log flow/scripts/check_clocks.tcl || failed=1; \
+	CHECK_MODE=shift $(OPENROAD) -log $(FLOW_OUT)/logs/check_clocks_shift.log flow/scripts/check_clocks.tcl || failed=1; \
+	$(OPENROAD) -log $(FLOW_OUT)/logs/check_physical.log flow/scripts/check_physical.tcl || failed=1; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?=
+
+.PHONY: check-scan
+check-scan:
+	python3 flow/scripts/scan_shift.py $(SCAN_NETLIST)
