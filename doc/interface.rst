@@ -521,7 +521,8 @@ address or resource.
                                          after the request's last byte is read.
                                          NET_DELAY applies to every later comparison,
                                          for frames already buffered too. TIME_SET
-                                         applies at the next pps edge.
+                                         applies at the first pps edge that comes
+                                         1 us or more after the request.
    Sub-channel table load and coding     The table is loaded from a frame's slot before
                                          any of its bits is coded, and is not written
                                          while a frame is coded.

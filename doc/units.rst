@@ -190,21 +190,23 @@ final fragment's Plen, pkt_length is the stream length L, and pkt_map has
 bit i set for each fragment received cleanly. After the transfer, acc_*
 reaches the store pkt_store until pkt_done, when that store is free again.
 
-A FIFO word is registered, a header's Findex x Plen is formed in the next
-cycle, and routing, trailers and the store address are handled in the third,
-so a data word reaches the macro pins three cycles after its transfer. A
+A FIFO word is registered together with a header's Findex x Plen, the
+header is compared with both store records in the next cycle, and routing,
+trailers and the store address are handled in the third, so a data word
+reaches the macro pins three cycles after its transfer. A
 header is dropped (event_dropped) when its fragment does not fit in 8,192
 bytes, when its Fcount, FEC or RSk differs from the open store's, or when a
 non-final Plen differs from the stride. A bare AF header counts as newer than
 any filling store, and its store closes at its trailer. Pseq routing drops a
 fragment whose Pseq matches any closed store that is not yet free.
 
-The close check runs once per closed store and takes 9 to 42 cycles. A store
+The close check runs once per closed store and takes 11 to 44 cycles. A store
 without a clean fragment is incomplete. With FEC and a missing final fragment,
 L is taken as the smallest c x (RSk + 48) above (Fcount - 1) x s, and
 pkt_last_len, L - (Fcount - 1) x s, must lie in 1 to s. pkt_stride is 0 when
 Fcount is 1.
-Packets are offered in the order in which their stores closed. A store that
+Packets are offered, from the cycle after their check, in the order in which
+their stores closed. A store that
 is freed (pkt_done or a drop) can be opened from the next cycle. The time-out
 fires 4,194,304 cycles after the opening header leaves the pipeline.
 

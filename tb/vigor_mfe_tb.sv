@@ -249,7 +249,9 @@ module vigor_mfe_tb;
     return ref_count - pps_tick;
   endfunction
 
+  // TIME_SET reaches ref_clk through a handshake, so a pps edge is given 1 us after the request
   task automatic raise_pps();
+    wait_ns(1000);
     @(negedge ref_clk);
     pps      = 1'b1;
     pps_mark = 1'b1;

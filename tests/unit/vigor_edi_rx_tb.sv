@@ -521,6 +521,14 @@ module vigor_edi_rx_tb;
       run_packet(bytes, 1'b0, "back_to_back");
     end
     settle_and_check("back_to_back");
+
+    // A configuration packet flagged bad, then a two-byte PFT packet flagged
+    // bad: their frame errors are found in the same cycle
+    for (int n = 0; n < 4; n++) begin
+      run_packet('{"C", "F", 8'd1, 8'd1, byte_t'(n)}, 1'b1, "coincident_frame_errors");
+      run_packet('{"P", "F"}, 1'b1, "coincident_frame_errors");
+    end
+    settle_and_check("coincident_frame_errors");
     gap_percent = 30;
 
     // Bare AF packet longer than a store

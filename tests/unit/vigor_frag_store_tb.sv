@@ -113,8 +113,10 @@ module vigor_frag_store_tb;
   // FIFO words
   // ==========================================================================
 
+  int gap_percent = 25;
+
   task automatic push_word(input logic [73:0] word);
-    while (($urandom % 100) < 25) begin
+    while (($urandom % 100) < gap_percent) begin
       fifo_valid = 1'b0;
       tick();
     end
@@ -336,7 +338,8 @@ module vigor_frag_store_tb;
   int base_incomplete;
 
   task automatic wait_stores_free();
-    while (dut.store_state[0] != 0 || dut.store_state[1] != 0) begin
+    // Bit 0 of a one-hot store state is the free state
+    while (!dut.store_state[0][0] || !dut.store_state[1][0]) begin
       tick();
     end
   endtask
@@ -581,6 +584,27 @@ module vigor_frag_store_tb;
     send_fragment(a, 0, 1'b1, 0);
     expect_packet(a, all_bits(a.fcount));
     end_case("abandoned_fragment", 0, 0, 0);
+
+    // Words back to back: each header meets the record change of the word
+    // just ahead of it (a repeat after its trailer, a header after an
+    // opening header, a stride set by the header just ahead). The last
+    // repeat finds the store closed and is dropped.
+    begin_case("back_to_back");
+    gap_percent = 0;
+    a = make_packet("back_to_back", 1000, 900, 0, 0, 200);
+    expect_packet(a, all_bits(a.fcount));
+    push_word({2'd1, 8'h00, 8'd0, 8'd0, 1'b0, 1'b0, 14'd200, 8'(a.fcount), 8'd1, 16'd1000});
+    b = a;
+    b.stride = 150;
+    send_fragment(b, 2, 1'b1, 1);
+    send_fragment(a, 1, 1'b1, 0);
+    send_fragment(a, 1, 1'b1, 1);
+    for (int i = 0; i < a.fcount; i++) begin
+      send_fragment(a, i, 1'b1, 0);
+      send_fragment(a, i, 1'b1, 1);
+    end
+    gap_percent = 25;
+    end_case("back_to_back", 2, 0, 0);
 
     // Time-out after 4,194,304 cycles with a fragment missing
     begin_case("time_out");
