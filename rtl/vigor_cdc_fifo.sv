@@ -39,6 +39,7 @@ module vigor_cdc_fifo #(
   logic [DEPTH_LOG2:0]   read_gray_seen;
   logic                  full;
   logic                  push;
+  logic                  store;
   logic                  write_reset_seen;
   logic [DEPTH_LOG2:0]   read_binary;
   logic [DEPTH_LOG2:0]   read_binary_next;
@@ -106,9 +107,12 @@ module vigor_cdc_fifo #(
     end
   end
 
-  // Storage write
+  // Storage write. The reset flag is left out of the enable to keep it off the
+  // storage fanout: a word written while the pointer is held is never read.
+  assign store = wr_valid & ~full;
+
   always_ff @(posedge wr_clk) begin
-    if (push) begin
+    if (store) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end
