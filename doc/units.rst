@@ -213,16 +213,22 @@ fires 4,194,304 cycles after the opening header leaves the pipeline.
 3.2 vigor_rs_decoder
 --------------------
 
-Parameter LANES (default 4, 2 to 8). Ports: clk, rst_n, the pkt_* inputs and
-pkt_ready, the acc_* outputs with acc_rdata and acc_rvalid, pkt_done,
-af_valid, af_ready, af_byte [7:0], af_first, af_last, busy, event_codeword,
-event_uncorrectable.
+Parameter LANES (default 4, 2 to 8). Ports: clk, rst_n, scan_en, the pkt_*
+inputs and pkt_ready, the acc_* outputs with acc_rdata and acc_rvalid,
+pkt_done, af_valid, af_ready, af_byte [7:0], af_first, af_last, busy,
+event_codeword, event_uncorrectable.
 
 It corrects every codeword of a protected packet in the store, writing each
 corrected byte back, then reads the AF packet out in order on af_*. A packet
 without FEC is read out as it lies. busy is high from the pkt_* transfer to
 the end of the last correction, which DECODE_CYCLES counts. event_codeword
 pulses once per corrected codeword.
+
+The syndrome, locator and erasure registers load through vigor_clock_gate
+cells, one for the syndromes of a pass and one for each byte of the others,
+with scan_en on their SCE pins. af_* and every acc_* output are driven
+directly by flops. acc_wdata carries the written byte in all eight byte
+positions.
 
 3.3 vigor_tag_decoder
 ---------------------

@@ -385,6 +385,7 @@ module vigor_mfe #(
   ) u_rs_decoder (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .pkt_valid           (pkt_valid),
     .pkt_ready           (pkt_ready),
     .pkt_store           (pkt_store),

@@ -40,6 +40,7 @@ module vigor_rs_decoder_tb #(
   ) u_dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .pkt_valid           (pkt_valid),
     .pkt_ready           (pkt_ready),
     .pkt_store           (1'b0),
