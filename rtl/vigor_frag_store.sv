@@ -612,7 +612,11 @@ module vigor_frag_store (
           end
           check_step <= check_step + 3'd1;
           if (check_step == 3'd6) begin
-            check_state <= store_fec[check_store] ? CHECK_ROWS : CHECK_LIMIT;
+            if (store_fec[check_store]) begin
+              check_state <= CHECK_ROWS;
+            end else begin
+              check_state <= CHECK_LIMIT;
+            end
           end
         end
 

@@ -987,7 +987,11 @@ module vigor_rs_decoder #(
           end
           if (pkt_valid) begin
             busy  <= pkt_fec;
-            state <= pkt_fec ? S_SIZE : S_READ_START;
+            if (pkt_fec) begin
+              state <= S_SIZE;
+            end else begin
+              state <= S_READ_START;
+            end
           end
         end
 

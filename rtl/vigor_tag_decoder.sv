@@ -489,7 +489,13 @@ module vigor_tag_decoder (
       if (take && lane_write && (lane == 3'd0)) begin
         word_data <= {56'd0, byte_data};
       end else if (take && lane_write) begin
-        word_data[{lane, 3'b000} +: 8] <= byte_data;
+        // Constant lane selects, because Yosys writes a variable one out as
+        // a negative part-select offset that Verilator does not honour
+        for (int l = 1; l < 8; l++) begin
+          if (lane == 3'(l)) begin
+            word_data[8*l +: 8] <= byte_data;
+          end
+        end
       end
 
       if (take && word_done) begin
@@ -560,7 +566,11 @@ module vigor_tag_decoder (
         Idle: begin
           if (take) begin
             claim_valid <= free_any;
-            phase       <= byte_last ? Flush : Packet;
+            if (byte_last) begin
+              phase <= Flush;
+            end else begin
+              phase <= Packet;
+            end
           end
         end
 
