@@ -11,12 +11,12 @@ IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and two modes
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed layout of run place-02: the north row RB0, RB1,
+The picture is the placed layout of run place-03: the north row RB0, RB1,
 TI0, TI1, the south row RB2, TI2, TI3, and FS0 over FS1 at the west end of
 the channel.
 
-**Status: not signed off.** The design is placed; the clock tree, routing
-and GDS are not done yet, and timing is not met at placement. The table
+**Status: not signed off.** The design is placed and core_clk meets setup at placement; the clock
+tree, routing and GDS are not done yet. The table
 below gives every target against its measured figure.
 
 ## Targets
@@ -26,8 +26,8 @@ installed on the machine; only its SIGNOFF PASS counts as signed off.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at the slow corner, core_clk 11.625 ns | WNS >= 0 | -4.91 ns at placement | place-02, 88f0dac | open |
-| Setup at the slow corner, net_clk 8.0 ns | WNS >= 0 | +0.28 ns at placement | place-02, 88f0dac | met at placement |
+| Setup at the slow corner, core_clk 11.625 ns | WNS >= 0 | +0.19 ns at placement | place-03, fd692db | met at placement, open after routing |
+| Setup at the slow corner, net_clk 8.0 ns | WNS >= 0 | -0.20 ns at placement (8 endpoints) | place-03, fd692db | open |
 | Hold at the fast corner | WNS >= 0 | not measured (no clock tree) | | open |
 | Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | signoff --early on place-02 | closed at placement |
 | EDI and return stream budget | 3.6 ns in and out | 3.6 ns in the SDC | signoff --early | closed at placement |
@@ -41,7 +41,7 @@ installed on the machine; only its SIGNOFF PASS counts as signed off.
 | Release latency | <= 5 core cycles | 4 cycles | signoff bench, run bench2, commit 46537a5 | closed in RTL |
 | Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,913 cycles at LANES 2 (limit 12,000) | signoff bench, run bench2 | closed in RTL |
 | Starting utilization | 52% | 51.97% at the floorplan | place-01 | closed |
-| Placed cells | about 32,000 (estimate) | 71,750 | place-01 | over the estimate |
+| Placed cells | about 32,000 (estimate) | 67,686 | place-03, fd692db | over the estimate |
 | Coverage | 90% lines and branches | passes | signoff coverage, run mut1 | closed |
 | Mutants | 26 of 30, 14 of 20 | not judged yet | | open |
 | DRC, LVS, antennas | no marker | not run (no GDS) | | open |
