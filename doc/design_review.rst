@@ -54,7 +54,7 @@ from a second review of the plan.
      - Configuration has its own FIFO, data that finds no room is dropped
        and counted, admission needs valid time and a release time within
        192 ms, and NET_DELAY is limited.
-     - test=errors, with local time invalid and then set while fragments
+     - test=stall, with local time invalid and then set while fragments
        keep arriving.
    * - 5
      - Yosys clockgate ties the gate's test enable low, so registers behind
