@@ -241,3 +241,45 @@ Standard-cell rails on Metal1 connect to vertical TopMetal1 straps, and
 horizontal Metal5 straps cross each macro's Metal4 supply pins (VDD,
 VDDARRAY, VSS). The block's supply pins are the TopMetal1 straps, which the
 chip joins from TopMetal2. Static IR drop must stay within 3% on each rail.
+
+10 Verification
+===============
+
+The reference model in tests/model is written from the interface document
+and generates the test cases in tests/cases, each with its expected CIF
+words and counters. The top-level testbench drives the block's ports only,
+and its runs are listed in the next table. The workload run keeps every
+clock at its real period. Runs with a 24 ms gap in local time speed up
+ref_clk.
+
+.. table:: Bench runs
+
+   ================== ============================================================
+   Run                Content
+   ================== ============================================================
+   test=workload      18 protected frames with 48 erasures in every codeword,
+                      every CIF checked, the decoder and latency figures printed
+   test=reconfig      A sub-channel changes protection and size across queued
+                      frames
+   test=mute          A missing frame is muted and 16 CIFs after it checked, then
+                      NET_DELAY is raised by 1 ms with frames queued
+   test=errors        Header CRC, AF CRC, 49 erasures, late and far frames, a
+                      duplicated packet, unknown packets, streams not coded
+   test=fragments     FEC off with a short last fragment, RSk below 207, a
+                      damaged duplicate, the final fragment first, Addr fields,
+                      a bare AF packet
+   test=config        Every register, bad requests, counter clears, reply order
+   test=stall         Local time invalid and then set behind data, and a
+                      cif_ready stall longer than a frame
+   test=reset_core    Core reset alone in mid-traffic, at 1 us
+   test=reset_net     Net reset alone mid-fragment and mid-reply, at 1 us
+   test=reset_ref     Ref reset alone, at 1 us
+   test=reset_all     All resets together from a random state
+   test=reset_sweep   Net and core resets at every cycle offset of a request and
+                      its reply, and a ref reset at every offset after TIME_SET
+   ================== ============================================================
+
+The project's own checks cover what the sign-off command does not measure:
+a four-state reset check in Icarus (no control output unknown after reset),
+a scan shift simulation through every chain of the netlist, and the
+floorplan and scan targets of the placed design.
