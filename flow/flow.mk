@@ -78,9 +78,9 @@ place:     $(FLOW_OUT)/5_place.odb
 ci-place: place check-place check-floorplan
 
 check-place: $(FLOW_OUT)/5_place.odb
-	CHECK_MODE=func CHECK_LAYOUT=1 CHECK_SDC=constraints/vigor_mfe_func.sdc \
+	CHECK_STAGE=5_place CHECK_MODE=func CHECK_LAYOUT=1 CHECK_SDC=constraints/vigor_mfe_func.sdc \
 	  $(OPENROAD) -log $(FLOW_OUT)/logs/check_place_func.log flow/scripts/ci_checks.tcl
-	CHECK_MODE=shift CHECK_LAYOUT=0 CHECK_SDC=constraints/vigor_mfe_shift.sdc \
+	CHECK_STAGE=5_place CHECK_MODE=shift CHECK_LAYOUT=0 CHECK_SDC=constraints/vigor_mfe_shift.sdc \
 	  CHECK_OTHER=$(FLOW_OUT)/reports/unconstrained_func.txt \
 	  $(OPENROAD) -log $(FLOW_OUT)/logs/check_place_shift.log flow/scripts/ci_checks.tcl
 
