@@ -881,8 +881,11 @@ module vigor_mfe_tb;
     end
   end
 
-  // cif_ready: 0 always high, 1 short random stalls, 2 held low
+  // cif_ready: 0 always high, 1 short random stalls, 2 held low. Mode 1 also stalls on words
+  // 1796 and 1797 of every frame, so that the last word waits inside the block while the
+  // encoder turns idle.
   int cif_stall_left = 0;
+  int cif_end_stall  = -1;
 
   always @(negedge core_clk) begin
     case (cif_ready_mode)
@@ -891,6 +894,11 @@ module vigor_mfe_tb;
         if (cif_stall_left > 0) begin
           cif_stall_left--;
           cif_ready = 1'b0;
+        end else if (cif_valid && cif_index != cif_end_stall && cif_index % FRAME_WORDS >= FRAME_WORDS - 4 &&
+                     cif_index % FRAME_WORDS < FRAME_WORDS - 2) begin
+          cif_end_stall  = cif_index;
+          cif_stall_left = 11;
+          cif_ready      = 1'b0;
         end else if (random_below(256) == 0) begin
           cif_stall_left = random_below(16);
           cif_ready      = 1'b0;
@@ -1186,6 +1194,84 @@ module vigor_mfe_tb;
     if (!complete) fail("packet not taken");
   endtask
 
+  // One fill of the config FIFO for the configuration run: three reads stall the reply path,
+  // then a request of length bytes, a NET_DELAY write of 9 bytes, and a NET_DELAY write whose
+  // rest follows the pause. Gives whether the last two were taken whole.
+  task automatic config_fifo_fill(input int length, output bit fill_whole, output bit next_whole);
+    logic [7:0]  tags [$];
+    logic [7:0]  tag;
+    logic [7:0]  status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          got;
+    byte_queue_t bytes;
+
+    ret_ready_mode = 2;
+    for (int i = 0; i < 3; i++) begin
+      cfg_send(OP_READ, REG_ID, 32'h0, tag);
+      tags.push_back(tag);
+      wait_ns(2000);
+    end
+    bytes = config_request(next_tag, OP_READ, REG_TIME_SET, 32'h0);
+    if (length > 9) bytes.push_back(8'h00);
+    while (bytes.size() > length) void'(bytes.pop_back());
+    expect_reply(next_tag, 1'b0);
+    tags.push_back(next_tag);
+    next_tag = next_tag + 8'd1;
+    send_raw(bytes, 1'b0);
+
+    // The last two may be cut, so their replies may be missing
+    for (int i = 0; i < 2; i++) begin
+      bytes = config_request(next_tag, OP_WRITE, REG_NET_DELAY, 32'(1000 * (i + 2) + length));
+      expect_reply(next_tag, 1'b0);
+      expect_lossy[expect_lossy.size() - 1] = 1'b1;
+      tags.push_back(next_tag);
+      next_tag = next_tag + 8'd1;
+      if (i == 0) begin
+        send_raw(bytes, 1'b0);
+        continue;
+      end
+      while (packet_job_busy) @(negedge net_clk);
+      packet_job_busy = 1'b1;
+      edi_acquire();
+      foreach (bytes[b]) begin
+        edi_put(bytes[b], b == bytes.size() - 1, 1'b0, got);
+        if (!got) fail("paused request not taken");
+        if (b == 1) begin
+          edi_tvalid = 1'b0;
+          wait_ns(3000);
+          ret_ready_mode = 0;
+          for (int t = 0; t < 4; t++) cfg_wait(tags[t], status, value, got);
+          wait_ns(3000);
+          @(negedge net_clk);
+        end
+      end
+      edi_packets_sent++;
+      edi_release();
+      packet_job_busy = 1'b0;
+    end
+
+    cfg_read(REG_NET_DELAY, expected);
+    fill_whole = reply_seen[tags[4]];
+    next_whole = reply_seen[tags[5]];
+    foreach (tags[i]) begin
+      if (i >= 4 && !reply_seen[tags[i]]) continue;
+      cfg_wait(tags[i], status, value, got);
+      if (!got) begin
+        fail($sformatf("fill of %0d bytes: request %0d got no reply", length + 9, i));
+      end else if (i < 3 && (status != 8'd0 || value[31:4] != ID_UPPER)) begin
+        fail($sformatf("fill of %0d bytes: read %0d gave status %0d value %08h", length + 9, i, status, value));
+      end else if (i == 3 && status != ((length == 9) ? 8'd0 : 8'd4)) begin
+        fail($sformatf("fill of %0d bytes: request of %0d bytes gave status %0d", length + 9, length, status));
+      end else if (i >= 4 && (status != 8'd0 || value != 32'(1000 * (i - 2) + length))) begin
+        fail($sformatf("fill of %0d bytes: write %0d gave status %0d value %0d", length + 9, i, status, value));
+      end
+    end
+    if (next_whole && expected != 32'(3000 + length) || !next_whole && fill_whole && expected != 32'(2000 + length)) begin
+      fail($sformatf("fill of %0d bytes: NET_DELAY %0d after the writes", length + 9, expected));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Configuration run
   // --------------------------------------------------------------------------
@@ -1376,6 +1462,44 @@ module vigor_mfe_tb;
     if (!((status == 8'd0 && value == 0) || (status == 8'd2 && value == 0))) begin
       fail($sformatf("write to CODEWORDS: status %0d value %0d", status, value));
     end
+
+    // Config FIFO full
+    // With ret_tready low, one reply waits in vigor_reply_tx, the next one and seven bytes of a
+    // third fill u_reply_fifo, and vigor_config holds the third request. A request of 6 to 10
+    // bytes and a 9-byte request then go in back to back, followed by a request whose first
+    // byte is pushed before a pause. Once the replies flow again, the rest of it is sent.
+    // At the most bytes taken whole (total) the last one waits in the register ahead of the
+    // FIFO. At one byte fewer the FIFO is full and the register empty, so the first byte of
+    // the paused request waits there and the request completes; at total it is cut.
+    cfg_check(REG_RX_NO_ROOM, 32'h0, "RX_NO_ROOM before the config FIFO fills");
+    begin
+      bit fill_whole [6:10];
+      bit next_whole [6:10];
+      int total;
+      int cut;
+      cut = 0;
+      for (int length = 6; length <= 10; length++) begin
+        config_fifo_fill(length, fill_whole[length], next_whole[length]);
+        cut += !fill_whole[length] + !next_whole[length];
+      end
+      total = 0;
+      for (int length = 6; length <= 10; length++) begin
+        if (fill_whole[length] && (length == 6 || fill_whole[length - 1])) total = length + 9;
+      end
+      note($sformatf("config FIFO and register take %0d bytes", total));
+      if (total < 16 || total > 18) begin
+        fail($sformatf("config FIFO sweep does not find its limit (%0d bytes)", total));
+      end
+      for (int length = 6; length <= 10; length++) begin
+        if (fill_whole[length] != (length + 9 <= total)) fail($sformatf("fill of %0d bytes not monotonic", length + 9));
+        if (next_whole[length] != (length + 9 < total)) begin
+          fail($sformatf("request after %0d bytes in the full config FIFO: whole %0b, expected %0b", length + 9,
+                         next_whole[length], length + 9 < total));
+        end
+      end
+      cfg_check(REG_RX_NO_ROOM, 32'(cut), "RX_NO_ROOM after the config FIFO fills");
+    end
+
     wait_ns(2000);
     if (expect_tag.size() != 0) fail($sformatf("%0d replies outstanding at the end", expect_tag.size()));
   endtask

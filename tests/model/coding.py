@@ -148,11 +148,13 @@ def subchannel_table(streams):
     """Coded streams in arrival order and the count of streams not coded.
 
     A stream is dict(scid, sad, tpl, data). A stream that overlaps one
-    accepted before it in arrival order is the one left out.
+    accepted before it in arrival order, or repeats its SubChId, is the one
+    left out.
     """
     table = []
     errors = 0
     used = bytearray(CIF_CUS)
+    scids = set()
     for stream in streams:
         profile = eep_profile(stream["tpl"], len(stream["data"]))
         if profile is None:
@@ -160,10 +162,11 @@ def subchannel_table(streams):
             continue
         size, blocks = profile
         start = stream["sad"]
-        if start + size > CIF_CUS or any(used[start:start + size]):
+        if start + size > CIF_CUS or any(used[start:start + size]) or stream["scid"] in scids:
             errors += 1
             continue
         used[start:start + size] = b"\x01" * size
+        scids.add(stream["scid"])
         table.append(dict(stream, size=size, blocks=blocks))
     return table, errors
 

@@ -31,6 +31,9 @@ COUNTERS = ("RX_UNKNOWN", "RX_HEADER_ERROR", "RX_FRAME_ERROR", "RS_UNCORRECTABLE
             "STREAM_ERROR")
 NO_FRAME = 0xFFFF
 
+# Counters outside the meta words, written to count.mem by register address when not zero
+COUNT_REGISTERS = {"FRAME_NO_SLOT": 0x1D}
+
 
 def stream(scid, sad, tpl, length, generator):
     return dict(scid=scid, sad=sad, tpl=tpl, data=bytes(generator.randrange(256) for _ in range(length)))
@@ -64,6 +67,7 @@ class Case:
         self.muted = set()
         self.gaps = set()
         self.waits = {}
+        self.sends = {}
         self.delay_changes = []
         self.change_frame = None
         self.specific = [0, 0]
@@ -71,7 +75,10 @@ class Case:
     def send_tick(self, number):
         """Send tick of frame number, or of the closing packet for number = frames.
         A frame in gaps follows a lost frame and is sent one frame period later,
-        and a frame in waits that many ticks later, with all frames after it."""
+        and a frame in waits that many ticks later, with all frames after it.
+        A frame in sends goes at the tick given there."""
+        if number in self.sends:
+            return self.sends[number]
         later = sum(FRAME for gap in self.gaps if gap <= number)
         later += sum(ticks for frame, ticks in self.waits.items() if frame <= number)
         return self.first_send + number * self.spacing + later
@@ -79,11 +86,14 @@ class Case:
     # ------------------------------------------------------------------------
     # Frames and packets
     # ------------------------------------------------------------------------
-    def frame(self, number, streams, lead=None, count=None, rfud=None):
-        """An ETI frame whose release time, under the first NET_DELAY, is its send tick plus lead."""
+    def frame(self, number, streams, lead=None, count=None, rfud=None, release=None):
+        """An ETI frame whose release time, under the first NET_DELAY, is its send tick plus
+        lead, or the tick release."""
         lead = self.lead if lead is None else lead
         count = (self.first_count + number) % coding.COUNT_MODULUS if count is None else count
-        stamp = self.send_tick(number) + lead - self.net_delay
+        if release is None:
+            release = self.send_tick(number) + lead
+        stamp = release - self.net_delay
         fic = b"".join(with_crc(bytes(self.random.randrange(256) for _ in range(30))) for _ in range(3))
         frame = dict(number=number, count=count, stamp=stamp, fic=fic, streams=streams,
                      seconds=self.time_set + stamp // TICKS_PER_SECOND, ticks=stamp % TICKS_PER_SECOND)
@@ -201,7 +211,7 @@ class Case:
         events, drops = release.release_timeline(arrivals, self.net_delay, self.delay_changes,
                                                  end_tick + self.margin)
         for _, counter, _ in drops:
-            counters[counter] += 1
+            counters[counter] = counters.get(counter, 0) + 1
         self.check_margins(arrivals, events, drops)
 
         encoder = coding.Encoder()
@@ -240,6 +250,7 @@ class Case:
                 assert arrival.tick - release_time >= self.margin
             elif counter == "FRAME_FAR":
                 assert release_time - arrival.tick >= HORIZON + self.margin
+        self.check_slots(arrivals, events, drops)
         for previous, event in zip(events, events[1:]):
             assert event[0] - previous[0] >= self.spacing // 2, "releases too close at %d" % event[0]
             if event[2] is not None:
@@ -254,6 +265,24 @@ class Case:
                     assert arrival.tick >= tick
                 else:
                     assert tick - arrival.tick >= self.margin
+
+    def check_slots(self, arrivals, events, drops):
+        """A slot is freed when the encoder has read its frame, some time after the release,
+        and taken when the decoded packet starts, some time after its store closes. Where
+        the slots run out, every admission keeps the margin from the releases around it."""
+        freed = {id(event[2]): event[0] for event in events if event[2] is not None}
+        freed.update({id(arrival): tick for tick, counter, arrival in drops if counter == "FRAMES_STALE"})
+        order = sorted(arrivals, key=lambda arrival: arrival.tick)
+        no_slot = {id(arrival) for _, counter, arrival in drops if counter == "FRAME_NO_SLOT"}
+        for index, arrival in enumerate(order):
+            held = [other for other in order[:index] if id(other) in freed and
+                    freed[id(other)] > arrival.tick - self.margin]
+            if id(arrival) in no_slot:
+                assert len(held) >= release.SLOTS, "frame %d finds a free slot" % arrival.count
+                assert all(freed[id(other)] >= arrival.tick + self.margin for other in held), \
+                    "frame %d finds no slot too close to a release" % arrival.count
+            elif id(arrival) in freed:
+                assert len(held) < release.SLOTS, "frame %d admitted too close to a release" % arrival.count
 
     def delay_function(self):
         def delay_at(tick):
@@ -280,6 +309,13 @@ class Case:
         self.emit("send", ["%08x" % self.send_tick(number) for number in range(frames + 1)])
         self.emit("cif", ["%010x" % word for word in words])
         self.emit("meta", ["%08x" % word for word in meta])
+        extra = ["%02x%08x" % (address, counters[name]) for name, address in COUNT_REGISTERS.items()
+                 if counters.get(name, 0)]
+        path = os.path.join(CASES, "%s.count.mem" % self.name)
+        if extra:
+            self.emit("count", extra)
+        elif os.path.exists(path):
+            os.remove(path)
 
     def emit(self, kind, lines):
         path = os.path.join(CASES, "%s.%s.mem" % (self.name, kind))
@@ -332,9 +368,16 @@ def workload():
 
 def reconfig():
     # Sub-channel 1 changes level, option and size between neighbouring
-    # frames while two frames are queued, and sub-channel 2 moves
-    # out of its way.
+    # frames while up to eight frames are queued, and sub-channel 2 moves
+    # out of its way. Frames 0 to 7 are sent 62.5 us apart and fill every
+    # release slot, so frame 7's second copy finds none (FRAME_NO_SLOT).
+    # Frame 0 carries count 121 and frame 1 count 120, so the earliest one
+    # goes first although it came second. Releases keep the 0.5 ms pace of
+    # the count order.
     case = Case("reconfig", 12, time_set=1000, first_count=120, pseq=7000, **PACED)
+    burst = 8
+    for number in range(burst):
+        case.sends[number] = case.first_send + number * (case.spacing // 8)
     configurations = {
         "P": ((0, "A", 3, 192), (48, "A", 2, 96), (200, "B", 1, 96)),
         "Q": ((0, "A", 2, 192), (64, "A", 2, 96), (200, "B", 1, 96)),
@@ -343,12 +386,20 @@ def reconfig():
         "T": ((0, "B", 4, 96), (48, "A", 2, 96), (300, "A", 3, 24)),
     }
     sequence = "PQRSSTRQP"
-    for number, key in enumerate(sequence):
+    for number in range(len(sequence)):
+        position = {0: 1, 1: 0}.get(number, number)
         streams = [stream(index + 1, sad, eep(option, level), length, case.random)
-                   for index, (sad, option, level, length) in enumerate(configurations[key])]
-        af = case.af(case.frame(number, streams))
-        lost = [1, 5] if number % 4 == 2 else []
-        case.pft(number, af, rsk=207, fcount=12, lost=lost)
+                   for index, (sad, option, level, length) in enumerate(configurations[sequence[position]])]
+        release_tick = case.first_send + position * case.spacing + case.lead
+        af = case.af(case.frame(number, streams, count=case.first_count + position, release=release_tick))
+        # Erasures slow decoding, so only frame 8, after the burst, has them. Its
+        # second copy closes its store and is dropped as a duplicate.
+        if number < burst:
+            case.pft(number, af, rsk=207, fcount=12)
+        else:
+            case.pft(number, af, rsk=207, fcount=12, lost=[1, 5])
+        if number >= burst - 1:
+            case.pft(number, af, rsk=207, fcount=12)
     case.build(len(sequence))
     return case
 
@@ -384,9 +435,10 @@ def errors():
     # bad AF CRC, frame 4 a codeword of 49 erasures, frame 6 is stamped late
     # and frame 8 beyond 192 ms, so these four are muted. Frame 9 is sent
     # twice under two Pseq values, junk follows frame 10, and frame 11 adds
-    # four streams that cannot be coded (unequal protection, option 2, past
-    # CU 863, over sub-channel 1). Each frame after a lost one comes one
-    # frame period later. The margin covers the repair of frame 1.
+    # five streams that cannot be coded (unequal protection, option 2, past
+    # CU 863, over sub-channel 1, SubChId of sub-channel 2 again). Each frame
+    # after a lost one comes one frame period later. The margin covers the
+    # repair of frame 1.
     case = Case("errors", 14, time_set=3000, net_delay=MS, first_send=MS // 8, spacing=5 * MS // 2, speedup=32,
                 lead=14 * MS, margin=11 * MS, first_count=3000, pseq=20)
     frames = 12
@@ -405,7 +457,8 @@ def errors():
             lead = HORIZON + 2 * case.margin
         if number == 11:
             streams += [stream(4, 500, 0x02, 24, case.random), stream(5, 520, 0x28, 24, case.random),
-                        stream(6, 850, eep("A", 3), 96, case.random), stream(7, 10, eep("A", 4), 24, case.random)]
+                        stream(6, 850, eep("A", 3), 96, case.random), stream(7, 10, eep("A", 4), 24, case.random),
+                        stream(2, 700, eep("A", 3), 24, case.random)]
         af = case.af(case.frame(number, streams, lead=lead), crc_error=number == 2)
         if number == 1:
             plan = [("bad_hcrc" if i == 3 else "send", i) for i in range(10)]
@@ -448,12 +501,17 @@ def lost_for_49(rows, stride, fcount, generator):
 
 def fragments():
     # One frame per fragment feature, Pseq wrapping from 65,535 to 0.
-    case = Case("fragments", 15, time_set=4000, first_count=4997, pseq=65533, **PACED)
+    # NET_DELAY is 2 ms, so frames 0 and 1 are stamped in the second before
+    # TIME_SET and their release times carry into it. TIME_SET has bit 13
+    # set, and SubChIds 7 and 39 differ only in bit 5.
+    case = Case("fragments", 15, time_set=0x2000 + 4000, first_count=4997, pseq=65533,
+                **dict(PACED, net_delay=2 * MS))
     layout = ((0, "A", 3, 96), (30, "B", 4, 96), (600, "A", 2, 72))
+    scids = (7, 39, 63)
     frames = 12
     address = (0x1234, 0xABCD)
     for number in range(frames):
-        streams = [stream(index + 1, sad, eep(option, level), length, case.random)
+        streams = [stream(scids[index], sad, eep(option, level), length, case.random)
                    for index, (sad, option, level, length) in enumerate(layout)]
         rfud = bytes(3) if number == 4 else None
         af = case.af(case.frame(number, streams, rfud=rfud))

@@ -124,6 +124,13 @@ def subchannel_table_errors():
     table, errors = coding.subchannel_table(streams)
     assert [entry["scid"] for entry in table] == [1, 4]
     assert errors == 2
+    # A repeated SubChId is left out, one that differs in bit 5 is not
+    streams = [dict(scid=7, sad=0, tpl=0x22, data=bytes(24)),
+               dict(scid=39, sad=10, tpl=0x22, data=bytes(24)),
+               dict(scid=7, sad=20, tpl=0x22, data=bytes(24))]
+    table, errors = coding.subchannel_table(streams)
+    assert [entry["sad"] for entry in table] == [0, 10]
+    assert errors == 1
 
 
 @test
