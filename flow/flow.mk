@@ -189,14 +189,14 @@ views: $(FLOW_OUT)/9_final.odb
 # ----------------------------------------------------------------------------
 # Clock and layout measurements
 # ----------------------------------------------------------------------------
-# Sign-off does not measure these. CHECK_STAGE picks the database; limits
-# may be passed as MAX_INSERTION_NS, MAX_SKEW_NS, MAX_HOLD_PCT, MAX_UTIL_PCT.
-CHECK_STAGE ?= 9_final
-export CHECK_STAGE
+# Sign-off does not measure these. CLOCK_CHECK_STAGE picks the database;
+# limits may be passed as MAX_INSERTION_NS, MAX_SKEW_NS, MAX_HOLD_PCT and
+# MAX_UTIL_PCT.
+CLOCK_CHECK_STAGE ?= 9_final
 
 .PHONY: check-clocks
 check-clocks:
-	@failed=0; \
+	@failed=0; export CHECK_STAGE=$(CLOCK_CHECK_STAGE); \
 	CHECK_MODE=func $(OPENROAD) -log $(FLOW_OUT)/logs/check_clocks_func.log flow/scripts/check_clocks.tcl || failed=1; \
 	CHECK_MODE=shift $(OPENROAD) -log $(FLOW_OUT)/logs/check_clocks_shift.log flow/scripts/check_clocks.tcl || failed=1; \
 	$(OPENROAD) -log $(FLOW_OUT)/logs/check_physical.log flow/scripts/check_physical.tcl || failed=1; \

@@ -121,3 +121,77 @@ set place_density   0.55
 set track_pitch_x   0.48
 set track_pitch_y   0.42
 set layer_adjust    0.3
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds clock nets too, so no tree level may
+# drive more than eight pins
+set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_cluster_size  8
+set cts_cluster_span  60.0
+set cts_buffer_step   600.0
+set cts_max_fanout    8
+set cts_arm_limit     400.0
+
+# Trunk nets take a double-width, double-spacing rule on Metal4 and Metal5.
+# The clock-wire model is that rule's: Metal5 across, Metal4 upright, with
+# the platform's correlation of resistance to the kit's sheet values.
+set clock_ndr         clock_2w2s
+set clock_ndr_layers  {Metal4 Metal5}
+set clock_ndr_width   0.40
+set clock_ndr_space   0.42
+set clock_trunk_layers {Metal4 Metal5}
+set clock_wire_rc     {-h_resistance 3.42e-4 -h_capacitance 8.6e-5
+                       -v_resistance 3.16e-4 -v_capacitance 1.66e-4}
+
+# Root cells and the macro branch, which leaves the core_clk root mux
+# ahead of the register levels
+set clock_ports       {core_clk net_clk ref_clk scan_clk}
+set clock_roots       {core_clk u_core_clock_mux.u_cell
+                       net_clk  u_net_clock_mux.u_cell
+                       ref_clk  u_ref_clock_mux.u_cell}
+set gate_cell         sg13g2_slgcp_1
+set gate_reach        40.0
+set macro_clock_pin   A_CLK
+set macro_branch_cell sg13g2_buf_16
+set macro_branch_groups 5
+set port_buffer_cell  sg13g2_buf_8
+
+# Delay that sets the macro lead and balances the trees in shift
+set skew_schedule     signoff/skew_schedule.toml
+set balance_cell      sg13g2_dlygate4sd1_1
+set lead_cell         sg13g2_buf_8
+set lead_margin       0.03
+set macro_window      0.08
+set balance_steps     10
+set balance_window    0.15
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set hold_margin       0.05
+set setup_margin      0.0
+# Setup repair can be left out while the RTL is far from timing
+set setup_repair      [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+set setup_passes      3
+set setup_tns_percent 100
+set repair_max_util   80
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjust      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_threads     8
+set antenna_cell      sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin    30
+set antenna_rounds    3
+set groute_iterations 50
+set drt_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,14 +6,16 @@ include = "signoff/vigor_mfe.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final stage by default; -D stage=5_place judges an earlier database
+# The final stage of build/flow by default; -D stage=5_place judges an
+# earlier database, -D flow=FOLDER another build folder
 [vars]
+flow  = "build/flow"
 stage = "9_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/$stage.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -98,3 +100,12 @@ reason = "the ref-side snapshot is held while the acknowledge toggle crosses, an
 scheme = "qualified"
 from   = ["u_local_time.request_seconds", "u_local_time.request_set"]
 reason = "the TIME_SET value is held while the request toggle crosses, and the ref side loads it only after the toggle arrives"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; they run at a release
+[decks]
+extra_rules = false

@@ -1,0 +1,404 @@
+# ============================================================================
+# cts.tcl : clock trees, macro branch and repair after the tree
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/clock_tree.tcl
+open_stage 5_place
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set_dont_use $dont_use
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+  -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+set_wire_rc -clock {*}$clock_wire_rc
+
+# ----------------------------------------------------------------------------
+# Port buffers, root muxes and root buffers
+# ----------------------------------------------------------------------------
+# Every clock port gets a buffer at its pin. The placer pulls each root mux
+# towards its registers and the tree builder moves it to the middle of its
+# tree, so each mux is put at its own port and fixed there once legal. A
+# root buffer beside it drives the trunk, which a mux cannot.
+foreach port $clock_ports {
+  set pin_net [[$block findBTerm $port] getNet]
+  puts "Buffers taken off $port: [strip_buffers $pin_net]"
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 10.0])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $row_height])}]
+  set loads [input_iterms $pin_net]
+  insert_ahead $loads $port_buffer_cell ${port}_port $x $y
+  if {[dict exists $clock_roots $port]} {
+    [$block findInst [dict get $clock_roots $port]] setLocation $x $y
+  }
+}
+
+# The macro clock pins leave the core_clk root here and get a branch of
+# their own after the tree
+set macro_pins {}
+foreach iterm [input_iterms [root_net core_clk]] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins taken off the core_clk root: [llength $macro_pins]"
+
+dict for {clock name} $clock_roots {
+  lassign [[$block findInst $name] getLocation] x y
+  insert_ahead [input_iterms [root_net $clock]] $cts_root_buffer ${clock}_root $x $y
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates among their registers
+# ----------------------------------------------------------------------------
+# The placer leaves some gates nearer their enable logic than their
+# registers. Each is moved to the middle of its registers, so that its leaf
+# net stays short.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_cell} {
+    continue
+  }
+  set centre [sink_centre [[$inst findITerm GCLK] getNet]]
+  if {![llength $centre]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign $centre cx cy
+  if {abs($cx - $x) + abs($cy - $y) > [dbu $gate_reach]} {
+    $inst setLocation $cx $cy
+    incr moved
+  }
+}
+puts "Clock gates moved to their registers: $moved"
+
+global_connect
+detailed_placement
+foreach port $clock_ports {
+  [$block findInst ${port}_port] setPlacementStatus FIRM
+}
+dict for {clock name} $clock_roots {
+  [$block findInst $name] setPlacementStatus FIRM
+  [$block findInst ${clock}_root] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+# The trees are built in functional mode, so that scan_clk does not claim
+# the roots a second time
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_span \
+  -distance_between_buffers $cts_buffer_step -apply_ndr none -repair_clock_nets
+unset_case_analysis [get_ports test_mode]
+
+# The tree builder merges levels into nets of up to 16 loads, past
+# Liberty's fanout limit. Such a net is split among buffers of eight loads.
+set split 0
+foreach net [clock_nets] {
+  set loads [input_iterms $net]
+  if {[llength $loads] <= $cts_max_fanout} {
+    continue
+  }
+  set loads [lsort -command by_position $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts_max_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+    insert_ahead $group [lindex $cts_buffers end] clksplit_${split}_$index $x $y
+  }
+  incr split
+}
+puts "Clock nets split to the fanout limit: $split"
+
+# A tree buffer whose loads lie far to one side leaves a long, slow arm.
+# Such a buffer moves to the middle of its loads.
+set centred 0
+foreach net [clock_nets] {
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] eq "FIRM" ||
+      ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [iterm_point $driver] x y
+  set reach 0
+  foreach iterm [input_iterms $net] {
+    lassign [iterm_point $iterm] lx ly
+    set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+  }
+  if {$reach > [dbu $cts_arm_limit]} {
+    [$driver getInst] setLocation {*}[centre_of [lmap iterm [input_iterms $net] {iterm_point $iterm}]]
+    incr centred
+  }
+}
+puts "Tree buffers moved to the middle of their loads: $centred"
+
+# ----------------------------------------------------------------------------
+# Macro branch
+# ----------------------------------------------------------------------------
+# The branch leaves the core_clk mux ahead of the register levels. One
+# buffer on the mux feeds a root buffer for each group of macros along x,
+# which drives the long wire to one buffer among the group's clock pins.
+set mux [$block findInst [dict get $clock_roots core_clk]]
+lassign [$mux getLocation] mux_x mux_y
+set branch [insert_ahead {} $macro_branch_cell macro_clock_root $mux_x $mux_y]
+[$branch findITerm A] connect [root_net core_clk]
+
+# Groups split at the widest gaps along x
+set order [lsort -integer -index 1 [lmap iterm $macro_pins {list $iterm [lindex [iterm_point $iterm] 0]}]]
+set gaps {}
+for {set index 1} {$index < [llength $order]} {incr index} {
+  lappend gaps [list $index [expr {[lindex $order $index 1] - [lindex $order [expr {$index - 1}] 1]}]]
+}
+set cuts [lrange [lsort -integer -decreasing -index 1 $gaps] 0 [expr {$macro_branch_groups - 2}]]
+set cuts [lsort -integer [lmap gap $cuts {lindex $gap 0}]]
+set groups {}
+set start 0
+foreach cut [concat $cuts [llength $order]] {
+  lappend groups [lmap entry [lrange $order $start [expr {$cut - 1}]] {lindex $entry 0}]
+  set start $cut
+}
+
+# A group whose buffer would reach a pin only around another macro, as
+# between the fragment stores, gives each of its macros a group of its own
+set blocked_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked_boxes [list [$inst getName] [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+      [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]]
+  }
+}
+proc crosses_macro {from to owner} {
+  global blocked_boxes
+  lassign $from x1 y1
+  lassign $to x2 y2
+  foreach entry $blocked_boxes {
+    lassign $entry name left bottom right top
+    if {$name eq $owner} {
+      continue
+    }
+    if {max($x1, $x2) > $left && min($x1, $x2) < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+set split_groups {}
+foreach group $groups {
+  set centre [centre_of [lmap iterm $group {iterm_point $iterm}]]
+  set blocked 0
+  foreach iterm $group {
+    incr blocked [crosses_macro $centre [iterm_point $iterm] [[$iterm getInst] getName]]
+  }
+  if {$blocked && [llength $group] > 1} {
+    foreach iterm $group {
+      lappend split_groups [list $iterm]
+    }
+  } else {
+    lappend split_groups $group
+  }
+}
+if {[llength $split_groups] > $cts_max_fanout} {
+  error "macro branch needs [llength $split_groups] groups, more than the fanout limit"
+}
+
+set group_index 0
+foreach group $split_groups {
+  lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+  set buffer [insert_ahead $group $macro_branch_cell macro_clock_group$group_index $x $y]
+  set root [insert_ahead [list [$buffer findITerm A]] $macro_branch_cell macro_clock_root$group_index \
+    $mux_x $mux_y]
+  [$root findITerm A] connect [[$branch findITerm X] getNet]
+  incr group_index
+}
+puts "Macro branch groups: $group_index"
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan clock to the three roots
+# ----------------------------------------------------------------------------
+# The core_clk and ref_clk muxes stand beside the scan_clk port and the
+# net_clk mux on the west edge. The net_clk and ref_clk muxes get a scan_clk
+# branch of their own, whose delay later balances the trees in shift, where
+# functional paths between them are timed on scan_clk. The tree builder's
+# wire repair buffers the long scan_clk net first, and those buffers go.
+set scan_net [[[$block findInst scan_clk_port] findITerm X] getNet]
+puts "Buffers taken off scan_clk: [strip_buffers $scan_net]"
+set scan_origin [[$block findInst scan_clk_port] getLocation]
+foreach iterm [input_iterms $scan_net] {
+  set clock [dict get [lreverse $clock_roots] [[$iterm getInst] getName]]
+  if {$clock ne "core_clk"} {
+    insert_ahead [list $iterm] $macro_branch_cell scan_clk_$clock {*}$scan_origin
+  }
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Skew schedule and balance
+# ----------------------------------------------------------------------------
+# The macro group must lead the core_clk registers by the schedule's offset,
+# so delay goes in ahead of the register trunk until it does. The net_clk
+# and ref_clk trees then get delay on their scan_clk branches until each
+# lies within the window of core_clk in shift.
+set schedule [read_schedule $skew_schedule]
+set lead [expr {-[dict get $schedule macros offset_ns]}]
+set tolerance [dict get $schedule macros tolerance_ns]
+
+# Delay cells go in a few at a time: one to learn the step, then as many
+# as the remaining gap needs
+proc balance {name gap_of insert_at window} {
+  global balance_steps
+  set step 0.0
+  set inserted 0
+  for {set round 0} {$round < $balance_steps} {incr round} {
+    estimate_parasitics -placement
+    set gap [uplevel #0 $gap_of]
+    puts [format "%s: %.3f ns to go after %d delay cells" $name $gap $inserted]
+    if {$gap < $window} {
+      return
+    }
+    if {$inserted && $step > 0.0} {
+      set count [expr {max(1, int(round($gap / $step)))}]
+    } else {
+      set count 1
+    }
+    set first $gap
+    for {set cell 0} {$cell < $count} {incr cell} {
+      uplevel #0 [list {*}$insert_at ${name}_delay$inserted]
+      incr inserted
+    }
+    if {$round == 0} {
+      estimate_parasitics -placement
+      set step [expr {$first - [uplevel #0 $gap_of]}]
+      puts [format "%s: %.3f ns a cell" $name $step]
+    }
+  }
+}
+
+proc delay_ahead {iterm master name} {
+  lassign [[$iterm getInst] getLocation] x y
+  insert_ahead [list $iterm] $master $name $x $y
+}
+
+# The latest macro pin must lead the register mean by the schedule's offset
+# less its tolerance. Each cell of delay also lengthens every register's
+# insertion, so a shortfall within lead_margin is left: routing has so far
+# added to the lead, not taken from it.
+proc macro_gap {} {
+  global lead tolerance
+  set means [tree_means slow]
+  set latest [lindex [spread [dict values [dict get [macro_latencies slow] core_clk]]] 2]
+  return [expr {$latest + $lead - $tolerance - [dict get $means core_clk core_clk]}]
+}
+
+# Mean latency of one macro group's pins, and how far it trails the latest
+proc group_mean {index} {
+  set block [ord::get_db_block]
+  set macros [dict get [macro_latencies slow] core_clk]
+  set values {}
+  foreach iterm [input_iterms [[output_iterm [$block findInst macro_clock_group$index]] getNet]] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend values [dict get $macros [sta::get_full_name $pin]]
+  }
+  return [lindex [spread $values] 1]
+}
+
+proc group_gap {index count} {
+  set latest 0.0
+  for {set other 0} {$other < $count} {incr other} {
+    set latest [expr {max($latest, [group_mean $other])}]
+  }
+  return [expr {$latest - [group_mean $index]}]
+}
+
+proc shift_gap {clock} {
+  set means [tree_means slow]
+  return [expr {[dict get $means core_clk scan_clk] - [dict get $means $clock scan_clk]}]
+}
+
+# Early macro groups are first brought up to the latest one
+for {set index 0} {$index < $group_index} {incr index} {
+  balance macro_clock_group$index [list group_gap $index $group_index] \
+    [list delay_ahead [[$block findInst macro_clock_group$index] findITerm A] $lead_cell] $macro_window
+}
+balance core_clk macro_gap [list delay_ahead [[$block findInst core_clk_root] findITerm A] $lead_cell] \
+  $lead_margin
+foreach clock {net_clk ref_clk} {
+  set mux [$block findInst [dict get $clock_roots $clock]]
+  balance scan_clk_$clock [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $balance_cell] \
+    $balance_window
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+# Nets that drive only tree cells are trunk: they take the wide rule and
+# route on Metal4 and Metal5. Leaf nets keep the default rule.
+set range [lindex $clock_ndr_layers 0]:[lindex $clock_ndr_layers end]
+create_ndr -name $clock_ndr -width [list $range $clock_ndr_width] -spacing [list $range $clock_ndr_space]
+set trunks 0
+foreach net [clock_nets] {
+  if {[is_trunk $net]} {
+    assign_ndr -ndr $clock_ndr -net [$net getName]
+    incr trunks
+  }
+}
+puts "Trunk nets on $clock_ndr: $trunks"
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again once the
+# clocks are propagated
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $out/5_place.sdc
+estimate_parasitics -placement
+report_tree $out/reports/6_cts_tree.txt
+report_clock_slack $out/reports/6_cts_pre_repair_slack.txt slow
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair, both corners
+# ----------------------------------------------------------------------------
+repair_design
+if {$setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent \
+    -max_passes $setup_passes -max_utilization $repair_max_util
+}
+set before [instance_names]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
+  -allow_setup_violations
+set hold_cells {}
+foreach name [dict keys [instance_names]] {
+  if {![dict exists $before $name]} {
+    lappend hold_cells $name
+  }
+}
+write_new_cells $out/reports/6_cts_hold_cells.txt $hold_cells
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_slack $out/reports/6_cts_slack.txt slow
+report_clock_slack $out/reports/6_cts_slack_fast.txt fast
+report_tree $out/reports/6_cts_tree_final.txt
+save_stage 6_cts 5_place

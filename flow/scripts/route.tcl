@@ -1,0 +1,146 @@
+# ============================================================================
+# route.tcl : global routing with repair, then detailed routing
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/clock_tree.tcl
+set step $::env(ROUTE_STEP)
+
+proc route_layers {} {
+  global signal_layers clock_trunk_layers route_adjust
+  set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
+    -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+  dict for {layer adjust} $route_adjust {
+    set_global_routing_layer_adjustment $layer $adjust
+  }
+}
+
+# Cells added since a list of names was taken
+proc added_since {before} {
+  set added {}
+  foreach name [dict keys [instance_names]] {
+    if {![dict exists $before $name]} {
+      lappend added $name
+    }
+  }
+  return $added
+}
+
+if {$step eq "global"} {
+  # The SDC is read once the global routes give parasitics
+  read_kit
+  read_db $out/6_cts.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock {*}$clock_wire_rc
+  set block [ord::get_db_block]
+  set_dont_use $dont_use
+  route_layers
+
+  # --------------------------------------------------------------------------
+  # Diodes at the inputs
+  # --------------------------------------------------------------------------
+  # The chip joins this block through an abstract without antenna values,
+  # so a long chip net could charge an input gate here unseen. Every input
+  # port gets a diode beside its first load.
+  set diodes 0
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set load [lindex [input_iterms $net] 0]
+    if {$load eq ""} {
+      continue
+    }
+    lassign [[$load getInst] getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master port_diode_[regsub -all {[][]} [$bterm getName] _]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+  puts "Input diodes: $diodes"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Global route
+  # --------------------------------------------------------------------------
+  pin_access
+  global_route -congestion_iterations $groute_iterations -verbose \
+    -congestion_report_file $out/reports/7_groute_congestion.rpt
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $out/6_cts.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_clock_slack $out/reports/7_groute_pre_repair_slack.txt slow
+
+  # --------------------------------------------------------------------------
+  # Repair on global-route parasitics
+  # --------------------------------------------------------------------------
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/7_groute_congestion_design.rpt
+  estimate_parasitics -global_routing
+  if {$setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent \
+      -max_passes $setup_passes -max_utilization $repair_max_util
+  }
+  set before_hold [instance_names]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_util \
+    -allow_setup_violations
+  write_new_cells $out/reports/7_groute_hold_cells.txt [added_since $before_hold]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/7_groute_congestion_timing.rpt
+
+  # --------------------------------------------------------------------------
+  # Antennas
+  # --------------------------------------------------------------------------
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+  check_antennas -report_file $out/reports/7_groute_antennas.txt
+
+  # --------------------------------------------------------------------------
+  # Reports
+  # --------------------------------------------------------------------------
+  estimate_parasitics -global_routing
+  report_clock_slack $out/reports/7_groute_slack.txt slow
+  report_clock_slack $out/reports/7_groute_slack_fast.txt fast
+  report_tree $out/reports/7_groute_tree.txt
+  write_guides $out/7_groute.guide
+  save_stage 7_groute 6_cts
+} else {
+  open_built 7_groute -global_routing
+  set block [ord::get_db_block]
+  route_layers
+  if {![grt::have_routes]} {
+    error "7_groute holds no global routes"
+  }
+
+  # --------------------------------------------------------------------------
+  # Detailed route
+  # --------------------------------------------------------------------------
+  set_thread_count $route_threads
+  set drt_args [list -output_drc $out/reports/8_route_drc.rpt -output_maze $out/logs/8_route_maze.log \
+    -droute_end_iter $drt_end_iteration -verbose 1 -drc_report_iter_step 10]
+  detailed_route {*}$drt_args
+
+  # Each round of antenna repair needs another detailed route
+  for {set round 0} {$round < $antenna_rounds} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_route {*}$drt_args
+  }
+  check_antennas -report_file $out/reports/8_route_antennas.txt
+  if {![design_is_routed]} {
+    error "8_route has unrouted nets"
+  }
+  save_stage 8_route 7_groute
+}
