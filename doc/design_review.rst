@@ -161,7 +161,8 @@ from a second review of the plan.
      - Serious
      - Not fixed. The interleaver still delays bits by CIF position, so a
        move of a sub-channel corrupts its next 15 frames.
-     - None yet. Listed as open.
+     - None yet. Listed as open in the project's pending list
+       (interleave_by_subchannel).
    * - 21
      - A packet delivered twice takes a second slot, and both copies fall
        due together.
