@@ -200,6 +200,13 @@ estimated at 0.8 mm2, which gives a core of about 9.17 mm2 (3,710 x 2,475
 um) and a die of about 3,780 x 2,520 um. The exact outline is set from the
 measured cell area at RTL freeze.
 
+Until then the flow sets the outline at the floorplan from the synthesized
+cell area at 52% utilization. The synthesized cells took 1.02 mm2, over the
+0.8 mm2 estimated, which gave a core of 3,814.6 x 2,513.7 um and a die of
+3,884.6 x 2,589.3 um in run full1. Scan flops, the clock tree and repair
+raised the cell area to 1.44 mm2 and the utilization to 56.4% after
+routing.
+
 The macros stand in two rows along the north and south edges with their
 pins facing a central channel, and data flows from west to east along it.
 RB0, RB1, TI0 and TI1 are in the north row (orientation R0, pins south),
