@@ -11,6 +11,7 @@ vigor_mfe,exceptions,18
 vigor_mfe,hold_slack_ns,-0.030364
 vigor_mfe,max_delays_ns,80.66
 vigor_mfe,period_ns,11.625
+vigor_mfe,power_mw,54.151
 vigor_mfe,setup_slack_ns,0.042181
 vigor_mfe,synth_cells,57896
 vigor_mfe,timed_endpoints,56690
