@@ -23,6 +23,7 @@ Area is the standard-cell area of the stage's database.
    place-02  88f0dac   placement  -4.91/+0.28    -1893/0         -0.414    n/a       n/a    1.31
    place-03  fd692db   placement  +0.19/-0.20    0/-1.5          -0.396    n/a       n/a    1.29
    route1    3bab3cd   GDS        +0.042 (all)   0               -0.030    0         0      1.44
+   route2    99447fb   GDS        +0.184 (all)   0               -0.037    0         0      1.44
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a

@@ -15,37 +15,39 @@ The picture is the placed layout of run place-03 (fill cells hide the cells in a
 TI0, TI1, the south row RB2, TI2, TI3, and FS0 over FS1 at the west end of
 the channel.
 
-**Status: not signed off.** The first full pass reached GDS (run route1),
-and the whole sign-off run on it (run full1) passed 24 checks, DRC and LVS
-among them, and failed five: electrical (slew and capacitance after
-routing), slack (removal in the shift mode, -0.030 ns), and parasitics,
-power and ir, which pass once the flow's bracket-named port diodes are
-renamed (run full1c). Every open item stands in signoff/pending.
+**Status: not signed off.** The flow reaches GDS. The whole sign-off run
+on the first routed layout (route1, run full1) passed 24 checks, DRC and LVS
+among them. On the second layout (route2, from the committed flow) the
+checks that had failed were run again (run full2): parasitics, power and ir
+now pass, while electrical (slew and capacitance after routing) and removal
+in the shift mode (-0.037 ns) stay open. Every open item stands in
+signoff/pending.
 
 ## Targets
 
 Each figure names the run that made it. `signoff` is the sign-off command
-installed on the machine; only its SIGNOFF PASS counts as signed off.
-Runs full1 and full1c are on the layout of route1 (RTL of commit 3bab3cd);
-the own checks ran on the same layout with the flow's extracted parasitics.
+installed on the machine; only its SIGNOFF PASS counts as signed off. Runs
+full1 (on route1) and full2 (on route2) are the command's; route1 and
+route2 hold the RTL of commit 3bab3cd, and route2 the flow of commit
+99447fb. The own checks ran with the flow's extracted parasitics.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner, all clocks, func | >= 0 | +0.042 ns | full1 (signoff slack) | met |
-| Hold, fast corner, func | >= 0 | +0.010 ns | full1 (signoff slack) | met |
-| Hold and removal, shift | >= 0 | -0.030 ns (reset inputs) | full1 (signoff slack) | open |
+| Setup, slow corner, all clocks | >= 0 | +0.184 ns | full2 (signoff slack) | met |
+| Hold, fast corner, func | >= 0 | passes | full2 (signoff slack) | met |
+| Hold and removal, shift | >= 0 | -0.037 ns (reset inputs) | full2 (signoff slack) | open |
 | Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | full1 (signoff sdc) | met |
 | EDI and return stream budget | 3.6 ns in and out | passes | full1 (signoff sdc, clocks) | met |
 | CIF budget | 4.6 ns, 40% | 4.65 ns in the SDC, passes | full1 (signoff sdc, clocks) | met |
 | 1PPS input delay | 30 ns | passes | full1 (signoff sdc) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.721 ns, scan_clk 2.765 ns, net_clk 1.607, ref_clk 1.163 | own check-clocks on route1 | open |
-| Skew outside the schedule | <= 0.6 ns | 0.468 ns (core_clk, scan_clk) | own check-clocks on route1 | met |
-| Skew schedule groups | within 150 ps | macro group off by up to 154 ps | own check-clocks on route1 | open |
-| Hold buffers | < 10% of cell area | 0.10% | own check-clocks on route1 | met |
-| Static IR drop | <= 3% a rail | passes | full1c (signoff ir) | met |
-| TopMetal2 unused | no shape | no TopMetal2 wire (wire_length_TopMetal2_um 0); own check did not run | full1 | open |
-| Slew, capacitance | Liberty's | 62 slew and 49 capacitance misses | full1 (signoff electrical) | open |
-| DRC, LVS, antennas | no marker | 0, 0, 0 (extra and density rules not run) | full1 | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.662, net_clk 1.634, ref_clk 1.160, scan_clk 2.714 ns | own check-clocks on route2 | open (scan_clk) |
+| Skew outside the schedule | <= 0.6 ns | 0.428 ns (core_clk), 0.438 ns (scan_clk) | own check-clocks on route2 | met |
+| Skew schedule groups | within 150 ps | macro group within 136 ps | own check-clocks on route2 | met |
+| Hold buffers | < 10% of cell area | 0.10% | own check-clocks on route2 | met |
+| Static IR drop | <= 3% a rail | passes | full2 (signoff ir) | met |
+| TopMetal2 unused | no shape | no TopMetal2 wire (full1); own check stops on a script error | full1 | open |
+| Slew, capacitance | Liberty's | 43 slew and 42 capacitance misses | full2 (signoff electrical) | open |
+| DRC, LVS, antennas | no marker | 0, 0, 0 (extra and density rules not run) | full1 | met on route1 |
 | Release latency | <= 5 core cycles | 4 cycles | full1 (signoff bench) | met |
 | Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | full1 (signoff goals) | met |
 | Starting utilization | 52% | 52.02% at the floorplan, 56.4% routed | place-03, full1 | met |
@@ -53,7 +55,7 @@ the own checks ran on the same layout with the flow's extracted parasitics.
 | Coverage | 90% lines and branches | 96.2%, 95.4% | full1 (signoff coverage) | met |
 | Mutants | 26 of 30, 14 of 20 | 96.7%, 95.0% | full1 (signoff mutants) | met, two survivors listed |
 | Scan chains | eight, one tree each | eight chains of 158 to 1,645 flops flush | own check-scan on the placed netlist | met at placement |
-| Power | figure | 54.2 mW | full1c (signoff power) | recorded |
+| Power | figure | 54.2 mW | full2 (signoff power) | recorded |
 
 The hierarchy has one level, so no flat timing across levels is needed.
 
