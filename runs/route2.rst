@@ -60,6 +60,7 @@ slow corner)::
    PASS utilization               56.40 %
    PASS hold_buffers              0.10 % of cell area, limit 10.00
 
-The TopMetal2 check still stops on an error in its own script. The other
-checks of the command were not run again on route2; their last verdicts are
+With its script mended, the TopMetal2 check finds no shape on route2
+(PASS topmetal2, 0 shapes), and it fails when pointed at Metal5 instead,
+where the grid's straps lie. The other checks of the command were not run again on route2; their last verdicts are
 those of run full1 on route1.

@@ -9,6 +9,8 @@ proc setting {name default} {
 set stage         [setting CHECK_STAGE 9_final]
 set max_hold_pct  [setting MAX_HOLD_PCT 10.0]
 set max_util_pct  [setting MAX_UTIL_PCT 70.0]
+set chip_layer    [setting CHIP_LAYER TopMetal2]
+set chip_cut      [setting CHIP_CUT TopVia2]
 # Each repair stage up to the one checked must have left its list
 set hold_lists {}
 foreach repair {6_cts 7_groute} {
@@ -90,29 +92,55 @@ verdict hold_buffers [expr {$hold_pct < $max_hold_pct}] \
 # ----------------------------------------------------------------------------
 # TopMetal2 belongs to the chip. Wires, vias, pins and obstructions of the
 # block and every master's geometry are searched. Its spacing rule (TM2.bR)
-# would only apply to shapes that must not exist.
+# would only apply to shapes that must not exist, so any shape fails.
 set tech [ord::get_db_tech]
-set top [$tech findLayer TopMetal2]
-set via [$tech findLayer TopVia2]
+set top [$tech findLayer $chip_layer]
+set cut [$tech findLayer $chip_cut]
 set found {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] in [list $top $via]} {
-        lappend found "special wire of [$net getName]"
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] in [list $top $via]} {
-        lappend found "wire of [$net getName]"
-        break
-      }
+
+# Vias that touch the layer, from the technology and the design's own
+set bad_vias {}
+foreach via [$tech getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] in [list $top $cut]} {
+      lappend bad_vias [$via getName]
+      break
     }
   }
 }
+
+# Routed wires are read back from a DEF of the database, since the wire
+# encoding has no shape list in Tcl
+set def_file $out/reports/check_physical_$stage.def
+write_def $def_file
+set handle [open $def_file]
+set section ""
+set layer_pattern "\\m($chip_layer|$chip_cut)\\M"
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(NETS|SPECIALNETS|PINS|BLOCKAGES|FILLS|VIAS)\M} $line -> name]} {
+    set section $name
+  } elseif {[regexp {^END } $line]} {
+    set section ""
+  } elseif {$section eq "VIAS"} {
+    regexp {^\s*-\s+(\S+)} $line -> via
+    if {[regexp $layer_pattern $line]} {
+      lappend bad_vias $via
+    }
+  } elseif {$section ne ""} {
+    set hit [regexp $layer_pattern $line]
+    foreach word [regexp -all -inline {\S+} $line] {
+      if {$word in $bad_vias} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      lappend found "$section: [string range [string trim $line] 0 60]"
+    }
+  }
+}
+close $handle
+file delete $def_file
+
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -147,7 +175,7 @@ dict for {name master} $masters {
     }
   }
 }
-verdict topmetal2 [expr {![llength $found]}] "[llength $found] shapes [lrange $found 0 4]"
+verdict [string tolower $chip_layer] [expr {![llength $found]}] "[llength $found] shapes [lrange $found 0 2]"
 
 if {$failures} {
   puts "check_physical: $failures failed"

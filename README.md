@@ -45,7 +45,7 @@ route2 hold the RTL of commit 3bab3cd, and route2 the flow of commit
 | Skew schedule groups | within 150 ps | macro group within 136 ps | own check-clocks on route2 | met |
 | Hold buffers | < 10% of cell area | 0.10% | own check-clocks on route2 | met |
 | Static IR drop | <= 3% a rail | passes | full2 (signoff ir) | met |
-| TopMetal2 unused | no shape | no TopMetal2 wire (full1); own check stops on a script error | full1 | open |
+| TopMetal2 unused | no shape | 0 shapes | own check-physical on route2 | met |
 | Slew, capacitance | Liberty's | 43 slew and 42 capacitance misses | full2 (signoff electrical) | open |
 | DRC, LVS, antennas | no marker | 0, 0, 0 (extra and density rules not run) | full1 | met on route1 |
 | Release latency | <= 5 core cycles | 4 cycles | full1 (signoff bench) | met |
