@@ -27,3 +27,12 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 set scan_edge [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_edge -max 10.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan_edge -min 0.0  [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Resets against scan_clk
+# ----------------------------------------------------------------------------
+# In shift the tester drives the resets on scan_clk, and the synchronizers'
+# removal checks need hold repair that the functional file leaves out. Only
+# the early edge is given, since the functional bounds on reset assertion
+# already cover the late one.
+set_input_delay {*}$scan_edge -min 0.0 [get_ports {core_rst_n net_rst_n ref_rst_n}]

@@ -75,8 +75,10 @@ set_input_delay -clock ref_clk -min 0.0  [get_ports pps]
 set_max_delay 11.625 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 8.000  -ignore_clock_latency -from [get_ports net_rst_n]
 set_max_delay 61.035 -ignore_clock_latency -from [get_ports ref_rst_n]
-# Asynchronous reset inputs have no edge relation to any clock to hold against
-set_false_path -hold -from [get_ports {core_rst_n net_rst_n ref_rst_n}]
+# Asynchronous reset inputs have no edge relation to the functional clocks
+# to hold against. The release is named by clock, so that the flow can still
+# repair removal against scan_clk, where the tester drives the resets.
+set_false_path -hold -from [get_ports {core_rst_n net_rst_n ref_rst_n}] -to [get_clocks {core_clk net_clk ref_clk}]
 
 # ----------------------------------------------------------------------------
 # Crossings between net_clk and core_clk

@@ -196,16 +196,29 @@ reads in the third, and its read register holds the word in the fourth.
 The outline is a 3:2 rectangle at 52% utilization, counting cells and
 macros over the core. The nine macros take 3.97 mm2 (seven of 784.48 x
 626.7 um and two of 784.48 x 336.46 um), and the standard cells were
-estimated at 0.8 mm2, which gives a core of about 9.17 mm2 (3,710 x 2,475
-um) and a die of about 3,780 x 2,520 um. The exact outline is set from the
-measured cell area at RTL freeze.
+estimated at 0.8 mm2, which gave a first core of about 9.17 mm2 (3,710 x
+2,475 um).
 
-Until then the flow sets the outline at the floorplan from the synthesized
-cell area at 52% utilization. The synthesized cells took 1.02 mm2, over the
-0.8 mm2 estimated, which gave a core of 3,814.6 x 2,513.7 um and a die of
-3,884.6 x 2,589.3 um in run full1. Scan flops, the clock tree and repair
-raised the cell area to 1.44 mm2 and the utilization to 56.4% after
-routing.
+The RTL is frozen at commit 3bab3cd, and the outline was fixed from the
+placed cell area of that RTL. The placement of run route2 holds 67,776
+standard cells of 1,291,399 um2, scan flops and tie cells included. With
+the macros' 3,969,328 um2 at 52%, the core needs 10.12 mm2. The frozen
+outline is given in the next table. Margins are whole tracks and rows of
+about 35 um.
+
+.. table:: Frozen outline
+
+   ===================== ======================
+   Item                  Value
+   ===================== ======================
+   Die                   3,987.36 x 2,657.34 um
+   Core                  3,917.28 x 2,581.74 um
+   Core origin           35.04, 37.80 um
+   Utilization at freeze 52.02%
+   ===================== ======================
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, and leaves the outline as it is.
 
 The macros stand in two rows along the north and south edges with their
 pins facing a central channel, and data flows from west to east along it.
@@ -216,11 +229,11 @@ are 40 um.
 
 EDI, the return stream, net_clk and net_rst_n are on the west edge within
 the channel's height. The CIF port is on the east edge within the channel.
-core_clk enters the south edge near the middle of the die's width, and
-ref_clk, ref_rst_n, core_rst_n, pps and the scan ports share the open slot
-of the south row between RB2 and TI2. Signals route on Metal1 to Metal5.
-The power grid uses Metal5 and TopMetal1. TopMetal2 belongs to the chip and
-no block shape uses it.
+core_clk enters the south edge at the middle of the die's width (x =
+1,993.68 um). ref_clk, ref_rst_n, core_rst_n, pps and the scan ports share
+the open slot of the south row between RB2 and TI2, west of core_clk.
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1. TopMetal2 belongs to the chip and no block shape uses it.
 
 8 Clock trees and skew schedule
 ===============================
@@ -235,11 +248,18 @@ is at most 8 at every level.
 
 The only scheduled group is the macro clocks. A macro's data and mask pins
 need 1.05 to 1.11 ns of hold at the slow corner, so the nine macro clock
-pins branch off the trunk ahead of the buffer levels and arrive at least
-1.1 ns before the core_clk registers. That removes most hold repair on
-macro inputs and gives each read about 1 ns more. The skew schedule lists
-each group, its offset and the paths that need it. Each group's achieved
-latency must lie within 150 ps of its scheduled value at the slow corner.
+pins branch off the trunk ahead of the buffer levels and are scheduled
+1.15 ns before the mean of the core_clk registers. That removes most hold
+repair on macro inputs and gives each read about 1 ns more. The skew
+schedule lists each group, its offset and the paths that need it. Each
+group's achieved latency must lie within 150 ps of its scheduled value at
+the slow corner, so the lead may fall to 1.0 ns, and hold repair covers the
+rest on the macro inputs. An offset of 1.25 ns, used up to run route2, left
+the latest core_clk register only 38 ps under the insertion limit.
+
+In shift, delay on the scan_clk branches of the net_clk and ref_clk muxes
+brings each tree's mean latency towards that of core_clk, but never past
+core_clk's latest register.
 
 9 Power
 =======

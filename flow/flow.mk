@@ -22,10 +22,11 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/load.tcl
 # ----------------------------------------------------------------------------
 # A stage's stamp holds the hash of everything it reads. The stamp is only
 # rewritten when that hash changes, so make reruns a stage on a change of
-# content and never on a change of date alone.
+# content and never on a change of date alone. Paths inside the build
+# folder are left out, so that a folder can be renamed.
 define stamp
 	@mkdir -p $(STAMPS) $(FLOW_OUT)/reports $(FLOW_OUT)/logs
-	@{ echo "LANES=$(LANES)"; sha256sum $(1); } > $@.new
+	@{ echo "LANES=$(LANES)"; sha256sum $(1) | sed 's|  $(FLOW_OUT)/|  |'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
@@ -122,8 +123,10 @@ $(STAMPS)/7_groute: $(FLOW_OUT)/6_cts.odb FORCE
 	$(call stamp,$(FLOW_OUT)/6_cts.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
 $(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
 	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
-$(STAMPS)/9_final: $(FLOW_OUT)/8_route.odb FORCE
-	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
+$(STAMPS)/8_eco: $(FLOW_OUT)/8_route.odb FORCE
+	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl)
+$(STAMPS)/9_final: $(FLOW_OUT)/8_eco.odb FORCE
+	$(call stamp,$(FLOW_OUT)/8_eco.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
 
 $(FLOW_OUT)/6_cts.odb: $(STAMPS)/6_cts
 	$(call TIMED,6_cts) $(OPENROAD) -log $(FLOW_OUT)/logs/6_cts.log flow/scripts/cts.tcl
@@ -134,13 +137,20 @@ $(FLOW_OUT)/7_groute.odb: $(STAMPS)/7_groute
 $(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
 	ROUTE_STEP=detailed $(call TIMED,8_route) $(OPENROAD) -log $(FLOW_OUT)/logs/8_route.log flow/scripts/route.tcl
 
+# Repair on extracted parasitics. Extraction runs in a session of its own,
+# since it reorders wires that the router then cannot read.
+$(FLOW_OUT)/8_eco.odb: $(STAMPS)/8_eco
+	EXTRACT_STAGE=8_route $(OPENROAD) -log $(FLOW_OUT)/logs/8_route_extract.log flow/scripts/extract.tcl
+	ECO_FROM=8_route ECO_STAGE=8_eco $(call TIMED,8_eco) $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco.log flow/scripts/eco.tcl
+
 $(FLOW_OUT)/9_final.odb: $(STAMPS)/9_final
 	$(call TIMED,9_final) $(OPENROAD) -log $(FLOW_OUT)/logs/9_final.log flow/scripts/final.tcl
 
-.PHONY: cts groute route final
+.PHONY: cts groute route eco final
 cts:    $(FLOW_OUT)/6_cts.odb
 groute: $(FLOW_OUT)/7_groute.odb
 route:  $(FLOW_OUT)/8_route.odb
+eco:    $(FLOW_OUT)/8_eco.odb
 final:  $(FLOW_OUT)/9_final.odb
 
 # ----------------------------------------------------------------------------

@@ -50,6 +50,10 @@ set utilization     0.52
 set utilization_tol 0.01
 set aspect_ratio    1.5
 set core_margin     35.0
+# Frozen outline: 1,291,399 um2 of placed cells (run route2) and 3,969,328 um2
+# of macros at 52%, 3:2, on whole sites and rows
+set core_size       {3917.28 2581.74}
+set die_size        {3987.36 2657.34}
 set site            CoreSite
 set site_width      0.48
 set row_height      3.78
@@ -85,7 +89,7 @@ set pin_groups {
                  scan_out*}
 }
 set core_clk_side   south
-set core_clk_x      1890.0
+set core_clk_x      1993.68
 set core_clk_tol    20.0
 set pin_layer_h     Metal3
 set pin_layer_v     Metal2
@@ -167,6 +171,10 @@ set lead_margin       0.03
 set macro_window      0.08
 set balance_steps     10
 set balance_window    0.15
+set fine_window       0.05
+set fine_cell         sg13g2_buf_2
+set fine_step         0.09
+set trim_limit        0.18
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
@@ -178,6 +186,8 @@ set setup_repair      [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_RE
 set setup_passes      3
 set setup_tns_percent 100
 set repair_max_util   80
+set repair_slew_margin 40
+set repair_cap_margin 40
 
 # ----------------------------------------------------------------------------
 # Routing

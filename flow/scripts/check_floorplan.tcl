@@ -5,7 +5,6 @@
 source flow/settings.tcl
 set out $::env(FLOW_OUT)
 set placed_file    [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$out/5_place.odb"}]
-set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$out/2_floorplan.odb"}]
 set failures 0
 
 proc verdict {item passed detail} {
@@ -24,6 +23,8 @@ proc verdict {item passed detail} {
 set target_utilization 0.52
 set target_tolerance   0.01
 set target_aspect      1.5
+set target_die         {3987.36 2657.34}
+set target_core        {3917.28 2581.74}
 set target_halo        40.0
 set target_signal      {Metal2 Metal3 Metal4 Metal5}
 set target_supply      {Metal1 Metal5 TopMetal1}
@@ -40,37 +41,40 @@ verdict settings/orientations [expr {$north_orient eq [dict get $target_orients 
   $south_orient eq [dict get $target_orients south]}] "north $north_orient, south $south_orient"
 
 # ----------------------------------------------------------------------------
-# Floorplan utilization
+# Placed utilization and the frozen outline
 # ----------------------------------------------------------------------------
-foreach file [list $floorplan_file $placed_file] {
-  if {![file exists $file]} {
-    verdict files 0 "$file is missing"
-    exit 1
-  }
+# The outline was frozen around the placed cell area, so the placed cells
+# and macros must fill 52% of the core
+if {![file exists $placed_file]} {
+  verdict files 0 "$placed_file is missing"
+  exit 1
 }
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $floorplan_file
-set floorplan [[$floorplan_db getChip] getBlock]
-set unit [$floorplan getDbUnitsPerMicron]
+read_db $placed_file
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die  [$block getDieArea]
+set core [$block getCoreArea]
 
 set used 0.0
-foreach inst [$floorplan getInsts] {
+foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set used [expr {$used + double([$box getDX]) * [$box getDY] / $unit / $unit}]
 }
-set core_box [$floorplan getCoreArea]
-set core_area [expr {double([$core_box dx]) * [$core_box dy] / $unit / $unit}]
+set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
 set fraction [expr {$used / $core_area}]
-verdict floorplan/utilization [expr {abs($fraction - $target_utilization) <= $target_tolerance}] \
+verdict placed/utilization [expr {abs($fraction - $target_utilization) <= $target_tolerance}] \
   [format "%.2f %% of %.0f um2" [expr {100.0 * $fraction}] $core_area]
 
-# ----------------------------------------------------------------------------
-# Placed design
-# ----------------------------------------------------------------------------
-read_db $placed_file
-set block [ord::get_db_block]
-set die  [$block getDieArea]
-set core [$block getCoreArea]
+set die_um  [list [expr {double([$die dx]) / $unit}] [expr {double([$die dy]) / $unit}]]
+set core_um [list [expr {double([$core dx]) / $unit}] [expr {double([$core dy]) / $unit}]]
+set frozen 1
+foreach value [concat $die_um $core_um] expected [concat $target_die $target_core] {
+  if {abs($value - $expected) > 0.005} {
+    set frozen 0
+  }
+}
+verdict outline/frozen $frozen [format "die %.2f x %.2f um, core %.2f x %.2f um" {*}$die_um {*}$core_um]
+
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline/aspect [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] [format "%.4f" $aspect]
 

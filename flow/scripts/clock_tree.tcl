@@ -356,7 +356,9 @@ proc tree_means {corner} {
       }
     }
     if {[llength $shift]} {
-      dict set means $clock scan_clk [lindex [spread $shift] 1]
+      lassign [spread $shift] low mean high
+      dict set means $clock scan_clk $mean
+      dict set means $clock scan_clk_max $high
     }
   }
   if {[dict exists $macros core_clk]} {

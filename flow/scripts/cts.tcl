@@ -140,6 +140,187 @@ foreach net [clock_nets] {
 }
 puts "Tree buffers moved to the middle of their loads: $centred"
 
+# The tree builder sometimes hangs a leaf buffer on a driver far across the
+# die while a buffer of the same level stands beside it (run place-04: 880 um,
+# 0.3 ns late). Such a buffer moves to the nearest driver of its level in
+# the same buffer chain that has room.
+set level [dict create]
+set chain [dict create]
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set parent [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+  if {$parent ne "NULL" && [dict exists $level [[$parent getInst] getName]]} {
+    dict set level [$inst getName] [expr {[dict get $level [[$parent getInst] getName]] + 1}]
+    dict set chain [$inst getName] [dict get $chain [[$parent getInst] getName]]
+  } else {
+    dict set level [$inst getName] 0
+    dict set chain [$inst getName] [$inst getName]
+  }
+}
+proc distance {first second} {
+  lassign [iterm_point $first] x1 y1
+  lassign [iterm_point $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set rehung 0
+dict for {name depth} $level {
+  set driver [output_iterm [$block findInst $name]]
+  foreach load [input_iterms [$driver getNet]] {
+    if {![dict exists $level [[$load getInst] getName]]} {
+      continue
+    }
+    set reach [distance $driver $load]
+    if {$reach <= [dbu $cts_arm_limit]} {
+      continue
+    }
+    set best ""
+    set best_reach [expr {$reach / 2}]
+    dict for {other other_depth} $level {
+      if {$other eq $name || $other_depth != $depth ||
+          [dict get $chain $other] ne [dict get $chain $name]} {
+        continue
+      }
+      set candidate [output_iterm [$block findInst $other]]
+      if {[llength [input_iterms [$candidate getNet]]] >= $cts_max_fanout} {
+        continue
+      }
+      set candidate_reach [distance $candidate $load]
+      if {$candidate_reach < $best_reach} {
+        set best $candidate
+        set best_reach $candidate_reach
+      }
+    }
+    if {$best ne ""} {
+      $load disconnect
+      $load connect [$best getNet]
+      incr rehung
+    }
+  }
+}
+puts "Leaf buffers moved to a nearer driver of their level: $rehung"
+
+# A leaf whose registers trail their tree's mean by more than trim_limit is
+# moved to a buffer of its own chain that is earlier by about that excess,
+# stands within the arm limit and has room, or else one level up. In place-04 the west end of the
+# fragment store sat 0.26 ns above core_clk's mean, and net_clk registers
+# by the west edge 0.4 ns above net_clk's, on arms of over 1 mm.
+proc buffer_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+proc output_arrival {inst clock} {
+  set pin [sta::find_pin [$inst getName]/X]
+  set found [pin_latencies $pin slow]
+  return [expr {[dict exists $found $clock] ? [dict get $found $clock] : ""}]
+}
+
+estimate_parasitics -placement
+set latencies [register_latencies slow]
+set trimmed 0
+set moves {}
+foreach clock {core_clk net_clk ref_clk} {
+  set pins [dict get $latencies $clock]
+  set mean [lindex [spread [dict values $pins]] 1]
+  set leaves [dict create]
+  dict for {pin ns} $pins {
+    if {$ns > $mean + $trim_limit} {
+      set inst [sta::sta_to_db_inst [[sta::find_pin $pin] instance]]
+      set leaf [buffer_driver [$inst findITerm CLK]]
+      if {$leaf ne "" && [dict exists $level [[$leaf getInst] getName]]} {
+        set name [[$leaf getInst] getName]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $ns} {
+          dict set leaves $name $ns
+        }
+      }
+    }
+  }
+  set arrivals [dict create]
+  dict for {name depth} $level {
+    set arrival [output_arrival [$block findInst $name] $clock]
+    if {$arrival ne ""} {
+      dict set arrivals $name $arrival
+    }
+  }
+  dict for {name latest} $leaves {
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set parent [buffer_driver $input]
+    if {$parent eq "" || ![dict exists $arrivals [[$parent getInst] getName]]} {
+      continue
+    }
+    set target [expr {[dict get $arrivals [[$parent getInst] getName]] - ($latest - $mean)}]
+    set best ""
+    set best_error 1e9
+    dict for {other arrival} $arrivals {
+      if {$other eq $name || [dict get $chain $other] ne [dict get $chain $name] ||
+          abs($arrival - $target) > $trim_limit / 2} {
+        continue
+      }
+      set candidate [output_iterm [$block findInst $other]]
+      if {[llength [input_iterms [$candidate getNet]]] >= $cts_max_fanout ||
+          [distance $candidate $input] > [dbu $cts_arm_limit]} {
+        continue
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    # Otherwise the leaf goes one level up, to its parent's driver
+    if {$best eq ""} {
+      set grandparent [buffer_driver [[$parent getInst] findITerm A]]
+      if {$grandparent ne "" && [llength [input_iterms [$grandparent getNet]]] < $cts_max_fanout} {
+        set best $grandparent
+      }
+    }
+    if {$best ne ""} {
+      lappend moves $clock $name [$input getNet]
+      $input disconnect
+      $input connect [$best getNet]
+      incr trimmed
+    }
+  }
+}
+
+# A move that left its registers more than trim_limit under the mean, once
+# the long arm is gone, is taken back
+estimate_parasitics -placement
+set latencies [register_latencies slow]
+set undone 0
+foreach {clock name old_net} $moves {
+  set pins [dict get $latencies $clock]
+  set mean [lindex [spread [dict values $pins]] 1]
+  set leaf [$block findInst $name]
+  set earliest 1e9
+  foreach iterm [input_iterms [[output_iterm $leaf] getNet]] {
+    set pin [sta::get_full_name [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {[dict exists $pins $pin]} {
+      set earliest [expr {min($earliest, [dict get $pins $pin])}]
+    }
+  }
+  if {$earliest < $mean - $trim_limit} {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $old_net
+    incr undone
+  }
+}
+puts "Late leaves moved to an earlier buffer: [expr {$trimmed - $undone}] ($undone taken back)"
+
 # ----------------------------------------------------------------------------
 # Macro branch
 # ----------------------------------------------------------------------------
@@ -256,10 +437,10 @@ set lead [expr {-[dict get $schedule macros offset_ns]}]
 set tolerance [dict get $schedule macros tolerance_ns]
 
 # Delay cells go in a few at a time: one to learn the step, then as many
-# as the remaining gap needs
-proc balance {name gap_of insert_at window} {
+# as fit in the remaining gap. Rounding down keeps a tree from overshooting,
+# which in route2 left net_clk 0.08 ns above core_clk in shift.
+proc balance {name gap_of insert_at window {step 0.0}} {
   global balance_steps
-  set step 0.0
   set inserted 0
   for {set round 0} {$round < $balance_steps} {incr round} {
     estimate_parasitics -placement
@@ -268,8 +449,11 @@ proc balance {name gap_of insert_at window} {
     if {$gap < $window} {
       return
     }
-    if {$inserted && $step > 0.0} {
-      set count [expr {max(1, int(round($gap / $step)))}]
+    if {$step > 0.0} {
+      set count [expr {int(floor($gap / $step))}]
+      if {!$count} {
+        return
+      }
     } else {
       set count 1
     }
@@ -278,7 +462,7 @@ proc balance {name gap_of insert_at window} {
       uplevel #0 [list {*}$insert_at ${name}_delay$inserted]
       incr inserted
     }
-    if {$round == 0} {
+    if {$round == 0 && $inserted == $count && $count == 1} {
       estimate_parasitics -placement
       set step [expr {$first - [uplevel #0 $gap_of]}]
       puts [format "%s: %.3f ns a cell" $name $step]
@@ -322,9 +506,13 @@ proc group_gap {index count} {
   return [expr {$latest - [group_mean $index]}]
 }
 
+# In shift a tree is brought to core_clk's mean, but never past its latest
+# register, so that scan_clk stays within the insertion limit
 proc shift_gap {clock} {
   set means [tree_means slow]
-  return [expr {[dict get $means core_clk scan_clk] - [dict get $means $clock scan_clk]}]
+  set mean_gap [expr {[dict get $means core_clk scan_clk] - [dict get $means $clock scan_clk]}]
+  set late_gap [expr {[dict get $means core_clk scan_clk_max] - [dict get $means $clock scan_clk_max]}]
+  return [expr {min($mean_gap, $late_gap)}]
 }
 
 # Early macro groups are first brought up to the latest one
@@ -338,6 +526,8 @@ foreach clock {net_clk ref_clk} {
   set mux [$block findInst [dict get $clock_roots $clock]]
   balance scan_clk_$clock [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $balance_cell] \
     $balance_window
+  balance scan_clk_${clock}_fine [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $fine_cell] \
+    $fine_window $fine_step
 }
 global_connect
 detailed_placement

@@ -11,8 +11,10 @@ read_sdc $out/1_synth.sdc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Outline from the measured area
+# Outline
 # ----------------------------------------------------------------------------
+# The outline is frozen (settings). The synthesized area is only reported
+# against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,19 +27,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die at 3:2 around a core of the target area. The core origin sits on the
-# Metal2 and Metal3 track grids, and the core is whole sites by whole rows.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+lassign $core_size core_width core_height
 set margin_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set a $aspect_ratio
-set b [expr {-2.0 * ($a * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width  [expr {round(($a * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
 set die_height  [expr {$core_height + 2.0 * $margin_y}]
+foreach {name value} [list "die width" $die_width "die height" $die_height] expected $die_size {
+  if {abs($value - $expected) > 0.005} {
+    error "$name $value um does not match the frozen $expected um"
+  }
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -136,10 +135,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ----------------------------------------------------------------------------
 # West and east pins stay within the channel, south pins within the slot
-# between RB2 and TI2, each span clear of the halos
+# between RB2 and TI2, each span clear of the halos. The slot's pins keep
+# west of core_clk, whose own place the pin placer would otherwise take.
 set spans [dict create \
             channel [list [expr {$channel_y0 + $halo}] [expr {$channel_y1 - $halo}]] \
-            slot    [list [expr {$west_x + $big_width + $halo}] [expr {$east_x - $halo}]]]
+            slot    [list [expr {$west_x + $big_width + $halo}] \
+                      [expr {min($east_x - $halo, $core_clk_x - $core_clk_tol)}]]]
 set edges [dict create west left east right south bottom]
 
 foreach {edge span patterns} $pin_groups {
@@ -171,7 +172,7 @@ puts $handle [format "%-22s %12.1f um2" "cell area"   $cell_area]
 puts $handle [format "%-22s %12.1f um2" "macro area"  $macro_area]
 puts $handle [format "%-22s %9.2f x %7.2f um" "die"  $die_width $die_height]
 puts $handle [format "%-22s %9.2f x %7.2f um" "core" $core_width $core_height]
-puts $handle [format "%-22s %12.2f %%" "utilization" \
+puts $handle [format "%-22s %12.2f %%" "synthesized utilization" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $handle [format "%-22s %9.2f to %7.2f um" "channel" $channel_y0 $channel_y1]
 dict for {name inst} $macros {

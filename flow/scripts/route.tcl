@@ -81,7 +81,9 @@ if {$step eq "global"} {
   # --------------------------------------------------------------------------
   # Repair on global-route parasitics
   # --------------------------------------------------------------------------
-  repair_design
+  # Extraction after routing gave long nets up to 37% more load than the
+  # global-route estimate, so slew and capacitance are repaired with margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/7_groute_congestion_design.rpt
