@@ -36,3 +36,13 @@ set_input_delay {*}$scan_edge -min 0.0  [get_ports {scan_en test_mode}]
 # the early edge is given, since the functional bounds on reset assertion
 # already cover the late one.
 set_input_delay {*}$scan_edge -min 0.0 [get_ports {core_rst_n net_rst_n ref_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Scan data against scan_clk
+# ----------------------------------------------------------------------------
+# As in shift, so that hold repair also covers the scan inputs (scan_in[7]
+# missed hold by 0.094 ns at its reset synchronizer in run route3's trial)
+set_input_delay  {*}$scan_edge -max 10.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_edge -min 0.0  -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge -max 10.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -min 0.0  -add_delay [get_ports {scan_out[*]}]

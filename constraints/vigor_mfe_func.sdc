@@ -129,6 +129,7 @@ set_output_delay -clock ref_clk -max 30.0 $ref_scan_out
 set_output_delay -clock ref_clk -min 0.0  $ref_scan_out
 
 # Scan data is shifted in and out only while scan_en is high, which
-# functional mode never does
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# functional mode never does. The release names the functional clocks, so
+# that the flow can still repair the shift paths against scan_clk.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {core_clk net_clk ref_clk}]
+set_false_path -from [get_clocks {core_clk net_clk ref_clk}] -to [get_ports {scan_out[*]}]

@@ -125,8 +125,8 @@ $(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
 	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
 $(STAMPS)/8_eco: $(FLOW_OUT)/8_route.odb FORCE
 	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl)
-$(STAMPS)/9_final: $(FLOW_OUT)/8_eco.odb FORCE
-	$(call stamp,$(FLOW_OUT)/8_eco.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
+$(STAMPS)/9_final: $(FLOW_OUT)/8_route.odb FORCE
+	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
 
 $(FLOW_OUT)/6_cts.odb: $(STAMPS)/6_cts
 	$(call TIMED,6_cts) $(OPENROAD) -log $(FLOW_OUT)/logs/6_cts.log flow/scripts/cts.tcl
@@ -138,7 +138,9 @@ $(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
 	ROUTE_STEP=detailed $(call TIMED,8_route) $(OPENROAD) -log $(FLOW_OUT)/logs/8_route.log flow/scripts/route.tcl
 
 # Repair on extracted parasitics. Extraction runs in a session of its own,
-# since it reorders wires that the router then cannot read.
+# since it reorders wires that the router then cannot read. The stage is
+# kept out of the chain to the final database: in run route3 its detailed
+# route left 198 nets open, most of them clock trunks.
 $(FLOW_OUT)/8_eco.odb: $(STAMPS)/8_eco
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(FLOW_OUT)/logs/8_route_extract.log flow/scripts/extract.tcl
 	ECO_FROM=8_route ECO_STAGE=8_eco $(call TIMED,8_eco) $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco.log flow/scripts/eco.tcl

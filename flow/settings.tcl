@@ -186,8 +186,8 @@ set setup_repair      [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_RE
 set setup_passes      3
 set setup_tns_percent 100
 set repair_max_util   80
-set repair_slew_margin 40
-set repair_cap_margin 40
+set repair_slew_margin 60
+set repair_cap_margin  60
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -41,6 +41,7 @@ report_clock_slack $out/reports/${stage}_before_slack_fast.txt fast
 set eco_slew_margin 20
 set eco_cap_margin  20
 set eco_hold_margin 0.03
+set eco_dont_use    {sg13g2_buf_1}
 
 # Only new and resized cells may move: the rest is locked around the
 # legalizer. Nets on a new or resized cell lose their wires and are routed
@@ -125,6 +126,9 @@ proc route_and_mend {} {
   }
 }
 
+# The weakest buffer left 0.32 pF on a routed ECO net in the first trial
+set_dont_use [concat $dont_use $eco_dont_use]
+
 set before [snapshot]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -140,14 +144,18 @@ global_route -end_incremental -congestion_report_file $out/reports/${stage}_cong
 route_and_mend
 
 # Diodes on a rerouted net can take it past the fanout limit (four on one
-# net of eight loads in the first trial). Such nets get one more repair in
-# this session, since a new session's router misreads some of the wires.
+# net of eight loads in the first trial), and new wires can cost hold. One
+# more repair follows in this session, since a new session's router
+# misreads some of the wires. Rerouted nets keep their old parasitics here.
 set over [over_fanout]
-puts "Nets over the fanout limit after antenna repair: [llength $over]"
-if {[llength $over]} {
+set hold [worst_slack -min]
+puts "After the first pass: [llength $over] nets over the fanout limit, worst hold [format %.3f $hold] ns"
+if {[llength $over] || $hold < 0.0} {
   set before [snapshot]
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
+    -allow_setup_violations
   settle $before
   global_route -end_incremental
   route_and_mend

@@ -5,7 +5,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/clock_tree.tcl
 read_kit
-read_db $out/8_eco.odb
+read_db $out/8_route.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -28,12 +28,12 @@ if {$antennas} {
   lappend failures "$antennas antenna nets"
 }
 set markers 0
-if {[file exists $out/reports/8_eco_drc.rpt]} {
-  set handle [open $out/reports/8_eco_drc.rpt]
+if {[file exists $out/reports/8_route_drc.rpt]} {
+  set handle [open $out/reports/8_route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 } else {
-  lappend failures "no router report from the ECO's detailed route"
+  lappend failures "no report from the detailed router"
 }
 puts "Router markers after detailed routing: $markers"
 if {$markers} {
@@ -47,7 +47,7 @@ report_design_area
 write_db $out/9_final.odb
 write_def $out/9_final.def
 write_verilog $out/9_final.v -remove_cells $fill_cells
-file copy -force $out/8_eco.sdc $out/9_final.sdc
+file copy -force $out/8_route.sdc $out/9_final.sdc
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics

@@ -82,7 +82,8 @@ if {$step eq "global"} {
   # Repair on global-route parasitics
   # --------------------------------------------------------------------------
   # Extraction after routing gave long nets up to 37% more load than the
-  # global-route estimate, so slew and capacitance are repaired with margin
+  # global-route estimate, and sign-off's slow corner adds 12% to the
+  # extracted capacitance, so slew and capacitance are repaired with margin
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   global_route -start_incremental
   detailed_placement
