@@ -24,8 +24,14 @@ Area is the standard-cell area of the stage's database.
    place-03  fd692db   placement  +0.19/-0.20    0/-1.5          -0.396    n/a       n/a    1.29
    route1    3bab3cd   GDS        +0.042 (all)   0               -0.030    0         0      1.44
    route2    99447fb   GDS        +0.184 (all)   0               -0.037    0         0      1.44
+   place-04  551e0b2   clock tree +0.130/+0.095  0               +0.050    n/a       n/a    1.29
+   route3    551e0b2   GDS, ECO   -0.306 (all)   -6.812          -0.094    0         0      1.45
+   route4    b182995   GDS        -0.250 (all)   -3.493          -0.067    0         0      1.46
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
 run. From route1 on, slack is the sign-off command's, with extracted
-parasitics, and hold includes removal in the shift mode.
+parasitics, and hold includes removal in the shift mode. place-04 was
+stopped after the clock tree and gives the tree stage's estimate. route3
+carries uncommitted ECO changes on top of 551e0b2 and its slack is that of
+an open layout (see its record).
