@@ -60,7 +60,31 @@ The project's own checks on the final database::
 Sign-off
 ========
 
-SIGNOFF_LINES
+The sign-off lines of run full3, without the pending rows' text::
+
+   PASS  lock, design, size, structure, bench, placement, crossings, antenna,
+         equiv, parasitics, electrical, corners, grid, constrained,
+         exceptions, sdc, gatesim, power, coverage, routing, macros, ir,
+         lvs, drc, mutants, rtl, goals
+   OPEN  slack        38 of 42 items passed, 513 s
+         fail setup/func/slow_1p08V_125C: -0.24995 ns, u_edi_rx.read_slot[0]$_DFFE_PN1P_/Q_N
+              to u_edi_rx.queue_word[66]$_DFFE_PN0P_/D; 23 of 24483 endpoints miss, by 3.493 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.026292 ns, edi_tdata[2] to u_edi_rx.byte_data[2]; 3 endpoints
+         fail removal/shift/fast_1p32V_m40C: -0.019889 ns, net_rst_n to u_net_reset_sync.stage1/RESET_B; 2 endpoints
+         fail hold/shift/fast_1p32V_m40C: -0.06729 ns, edi_tdata[2] to u_edi_rx.byte_data[2]; 13 endpoints
+   FAIL  clocks       15 of 16 items passed, 857 s
+         fail port_skew/func/slow_1p08V_125C/net_clk: 0.51114 ns (at most 0.5),
+              u_reply_tx.send_index[0]$_DFFE_PN0P_/CLK at 1.99, mean 1.479; 4 of 27 port registers over
+   figures: power_mw=54.16 setup_slack_ns=-0.24995 hold_slack_ns=-0.06729 cell_area_um2=1.4559e+06
+   SIGNOFF FAIL vigor_mfe (not signed off): 27 passed; failed: clocks; open: slack
+
+The port-skew miss had no pending row when the run started. The row was
+added afterwards, and a run of the clocks check alone (--only clocks) then
+read it as open. Coverage was 96.2% of lines and 95.4% of branches, mutants
+96.7% and 95.0% with survivors 15 and 110 as before, static drop 0.16% on
+VDD and 0.09% on VSS, and LVS compared 384,351 instances with no open or
+short. DRC ran the kit's main rules; its extra rules and the density rules
+were not run.
 
 .. table:: Before and after
 
