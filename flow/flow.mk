@@ -43,7 +43,7 @@ $(STAMPS)/3_scan: $(FLOW_OUT)/2_floorplan.odb FORCE
 $(STAMPS)/4_pdn: $(FLOW_OUT)/3_scan.odb FORCE
 	$(call stamp,$(FLOW_OUT)/3_scan.odb $(FLOW_COMMON) flow/scripts/pdn.tcl)
 $(STAMPS)/5_place: $(FLOW_OUT)/4_pdn.odb FORCE
-	$(call stamp,$(FLOW_OUT)/4_pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl)
+	$(call stamp,$(FLOW_OUT)/4_pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/clock_tree.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -188,15 +188,58 @@ $(FLOW_OUT)/9_final.gds: $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/klayout.lyt
 # ----------------------------------------------------------------------------
 # Views for the chip level
 # ----------------------------------------------------------------------------
+# Every view is written in a session of its own. With several corners
+# loaded, a fast timing model takes the slow corner's clock to output.
+VIEW_DIR     := $(FLOW_OUT)/views
+VIEW_MODES   ?= func shift
 VIEW_CORNERS ?= slow fast
+VIEW_TECH    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+VIEW_SESSION  = $(OPENROAD) -log $(FLOW_OUT)/logs/views_$(1).log flow/scripts/views.tcl
 
 .PHONY: views
-views: $(FLOW_OUT)/9_final.odb
-	@mkdir -p $(FLOW_OUT)/views
-	VIEW=layout $(call TIMED,views_layout) $(OPENROAD) -log $(FLOW_OUT)/logs/views_layout.log flow/scripts/views.tcl
+views: $(FLOW_OUT)/9_final.odb $(FLOW_OUT)/9_final.gds
+	@mkdir -p $(VIEW_DIR) $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	VIEW=layout $(call TIMED,views_layout) $(call VIEW_SESSION,layout)
+	python3 flow/scripts/view_abstract.py $(VIEW_DIR)/vigor_mfe_tool.lef $(VIEW_TECH) $(VIEW_DIR)/vigor_mfe.lef
+	rm -f $(VIEW_DIR)/vigor_mfe_tool.lef
+	cp $(FLOW_OUT)/9_final.gds $(VIEW_DIR)/vigor_mfe.gds
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=$$corner $(OPENROAD) -log $(FLOW_OUT)/logs/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	  VIEW=parasitics CORNER=$$corner $(call VIEW_SESSION,parasitics_$$corner) || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW=constraints MODE=$$mode CORNER=$$corner $(call VIEW_SESSION,sdc_$${mode}_$$corner) || exit 1; \
+	  VIEW=model MODE=$$mode CORNER=$$corner $(call VIEW_SESSION,model_$${mode}_$$corner) || exit 1; \
+	done; done
+
+# Pin, clock and reference tables of the integration notes, rewritten in
+# place from the final database, the hand-off SDC and the models
+VIEW_RUN ?= route4
+
+.PHONY: integration-tables
+integration-tables:
+	DOC=doc/integration.rst RUN_NAME=$(VIEW_RUN) \
+	  $(OPENROAD) -log $(FLOW_OUT)/logs/view_pins.log flow/scripts/view_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+# The abstract against the GDS, and the netlist, SPEF, SDC and models in a
+# fresh session a mode and corner against the sign-off slack of the same
+# layout. VIEW_REFERENCE is the report of that sign-off run.
+VIEW_REFERENCE ?= $(SIGNOFF_OUT)/vigor_mfe/report.json
+
+.PHONY: check-views
+check-views:
+	@failed=0; \
+	python3 flow/scripts/view_check_layout.py $(VIEW_DIR) $(VIEW_TECH) $(GDS_LEFS) || failed=1; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  rm -f $(FLOW_OUT)/reports/views_check_$${mode}_$$corner.txt; \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(FLOW_OUT)/logs/check_views_$${mode}_$$corner.log \
+	    flow/scripts/view_check_timing.tcl > /dev/null || failed=1; \
+	done; done; \
+	python3 flow/scripts/view_compare.py $(VIEW_REFERENCE) $(FLOW_OUT)/reports \
+	  "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(VIEW_DIR) || failed=1; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Clock and layout measurements

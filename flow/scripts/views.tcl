@@ -1,57 +1,168 @@
 # ============================================================================
-# views.tcl : abstract, timing model, netlist, parasitics and SDC
+# views.tcl : hand-off views of the final layout
 # ============================================================================
 
+# One session a view. VIEW picks it, MODE and CORNER name the timing views.
 source flow/settings.tcl
 set out  $::env(FLOW_OUT)
 set dir  $out/views
 set view $::env(VIEW)
 set_thread_count $thread_count
 file mkdir $dir
+read_db $out/9_final.odb
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach macro $macro_cells {
-  read_lef $sram_dir/lef/$macro.lef
+proc corner_env {} {
+  set corner $::env(CORNER)
+  if {$corner ni $::corners} {
+    error "views: unknown corner $corner"
+  }
+  return $corner
 }
 
-if {$view eq "layout"} {
-  # --------------------------------------------------------------------------
-  # Abstract, netlist, parasitics and constraints
-  # --------------------------------------------------------------------------
-  read_db $out/9_final.odb
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
-  write_verilog $dir/$design.v -remove_cells $fill_cells
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $dir/$design.spef
-  foreach mode {func shift} {
-    file copy -force constraints/${design}_$mode.sdc $dir/${design}_$mode.sdc
+proc mode_env {} {
+  set mode $::env(MODE)
+  if {$mode ni {func shift}} {
+    error "views: unknown mode $mode"
   }
-} else {
-  # --------------------------------------------------------------------------
-  # Timing model of one corner
-  # --------------------------------------------------------------------------
-  # With several corners loaded, the fast model takes the slow clock to
-  # output, so each corner has a session of its own. The port driving cell
-  # would be counted into every arc, so it is left out of the SDC read here.
-  define_corners $view
-  foreach lib [corner_libs $view] {
-    read_liberty -corner $view $lib
+  return $mode
+}
+
+proc read_corner {corner} {
+  global dir design
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
   }
-  read_db $out/9_final.odb
-  read_spef $dir/$design.spef
-  set source [open constraints/${design}_func.sdc]
-  set text [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
-  close $source
-  set model_sdc $dir/${design}_model_$view.sdc
-  set handle [open $model_sdc w]
-  puts $handle $text
+  read_spef $dir/${design}_$corner.spef
+}
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
   close $handle
-  set ::clock_tree_built 1
-  read_sdc $model_sdc
-  file delete $model_sdc
-  set_propagated_clock [all_clocks]
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$view $dir/${design}_$view.lib
+  return $text
+}
+
+proc write_text {file text} {
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+switch $view {
+  layout {
+    # ------------------------------------------------------------------------
+    # Abstract and netlists
+    # ------------------------------------------------------------------------
+    # The tool's abstract is rewritten by view_abstract.py, which sets the
+    # obstructions and checks the supply pins
+    write_abstract_lef -bloat_occupied_layers $dir/${design}_tool.lef
+    write_verilog -remove_cells $fill_cells $dir/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $dir/${design}_pg.v
+  }
+
+  parasitics {
+    # ------------------------------------------------------------------------
+    # Extraction of one corner
+    # ------------------------------------------------------------------------
+    # Ground and coupling capacitance are 12% over nominal at the slow corner
+    # and 12% under at the fast one, with nominal resistance. That is the
+    # corner treatment of the sign-off parasitics, from the same rules.
+    set corner [corner_env]
+    set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
+    write_spef $dir/${design}_$corner.spef
+  }
+
+  constraints {
+    # ------------------------------------------------------------------------
+    # Stand-alone SDC of one mode and corner
+    # ------------------------------------------------------------------------
+    # The committed SDC is read as sign-off reads it, one corner loaded, and
+    # each at_mean_arrival reference is then written out as the register pin
+    # that it chose. The pin differs by corner, so each corner has a file.
+    set mode   [mode_env]
+    set corner [corner_env]
+    read_corner $corner
+    set source_sdc constraints/${design}_$mode.sdc
+    set ::clock_tree_built 1
+    source $source_sdc
+
+    set lines [split [read_text $source_sdc] \n]
+    set text ""
+    set references {}
+    set notes {}
+    foreach line [lrange $lines 3 end] {
+      if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+        continue
+      }
+      if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
+        lassign [set ::$name] clock_flag clock_name pin_flag pin
+        if {$clock_flag ne "-clock" || $pin_flag ne "-reference_pin"} {
+          error "views: $name holds no reference pin: [set ::$name]"
+        }
+        set pin_name [get_full_name $pin]
+        set mean [mean_clock_arrival $clock_name]
+        set pin_ns [lindex [dict values [dict get [::clock_arrival::at_vertex \
+          [lindex [$pin vertices] 0] rise 1] $clock_name]] 0]
+        dict set references $name "-clock $clock_name -reference_pin \[get_pins {$pin_name}\]"
+        append text [format "# %s registers at %.3f ns on average, reference pin at %.3f ns\n" \
+          $clock_name $mean [expr {$pin_ns * 1e9}]]
+        lappend notes [format "%-9s %-6s %-6s %8.3f %8.3f %s" $clock_name $mode $corner $mean \
+          [expr {$pin_ns * 1e9}] $pin_name]
+        continue
+      }
+      dict for {name words} $references {
+        set line [string map [list "{*}\$$name" $words] $line]
+      }
+      append text $line\n
+    }
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$} $text found]} {
+      error "views: $source_sdc keeps a reference that was not resolved ($found)"
+    }
+
+    set handoff $dir/${design}_${mode}_$corner.sdc
+    set rule [string repeat = 76]
+    set head "# $rule\n# [file tail $handoff] : $mode constraints of the routed layout\n# $rule\n\n"
+    append head "# Generated by flow/scripts/views.tcl from $source_sdc and\n"
+    append head "# 9_final.odb at the $corner corner. Do not edit. Port budgets count from\n"
+    append head "# the register clock pins named below, which hold for this layout and\n"
+    append head "# corner only. Latencies are midway between early and late arrival.\n"
+    regsub -all {\n{3,}} [string trimright $text] "\n\n" text
+    append text "\n\n# [string repeat - 76]\n# Clock trees\n# [string repeat - 76]\n"
+    append text "set_propagated_clock \[all_clocks\]\n"
+    append text "set_operating_conditions -analysis_type on_chip_variation\n"
+    write_text $handoff "$head$text"
+    write_text $out/reports/views_reference_${mode}_$corner.txt "[join $notes \n]\n"
+  }
+
+  model {
+    # ------------------------------------------------------------------------
+    # Liberty timing model of one mode and corner
+    # ------------------------------------------------------------------------
+    # The model is written from the hand-off SDC without port drive, budgets,
+    # uncertainty and derates. A driving cell would be counted into every arc,
+    # and the chip applies its own uncertainty and derates to the model.
+    set mode   [mode_env]
+    set corner [corner_env]
+    read_corner $corner
+    set skip {^\s*(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty|set_timing_derate|set_load)\s}
+    set text ""
+    foreach line [split [read_text $dir/${design}_${mode}_$corner.sdc] \n] {
+      if {![regexp $skip $line]} {
+        append text $line\n
+      }
+    }
+    set model_sdc $dir/${design}_model_${mode}_$corner.sdc
+    write_text $model_sdc $text
+    source $model_sdc
+    file delete $model_sdc
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
+      $dir/${design}_${mode}_$corner.lib
+  }
+
+  default {
+    error "views: unknown view $view"
+  }
 }
