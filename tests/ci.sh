@@ -35,6 +35,9 @@ step function   make --no-print-directory signoff-function
 # Four-state reset check
 step xcheck     make --no-print-directory xcheck
 
+# Induction proof that mutant survivor 110 changes no state
+step proof      make --no-print-directory proof-scan-slot
+
 # Flow through global placement, its own checks, and the early sign-off run
 step place      make --no-print-directory ci-place
 step early      make --no-print-directory signoff-early
