@@ -56,7 +56,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reconfig",
+      "+test=reconfig +next=move",
       "+test=mute",
       "+test=errors",
       "+test=fragments",

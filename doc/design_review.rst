@@ -11,7 +11,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. Each finding below gives the failing case, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it. Runs
 are named by their bench plusarg (``test=NAME``). Findings 17 to 22 come
-from a second review of the plan.
+from a second review of the plan. Findings 23 onwards come from a review
+of the sub-channel interleaving plan.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -159,10 +160,13 @@ from a second review of the plan.
      - Interleaving by CIF position, not by sub-channel, damages 15 frames
        of a sub-channel that moves to another address.
      - Serious
-     - Not fixed. The interleaver still delays bits by CIF position, so a
-       move of a sub-channel corrupts its next 15 frames.
-     - None yet. Listed as open in the project's pending list
-       (interleave_by_subchannel).
+     - Each sub-channel is interleaved on its own. Bit o of a SubChId in
+       frame R is bit o of the same SubChId in frame R - d(k), at that
+       frame's start, and zero where it was absent or shorter. Rings keep
+       d(k) + 1 frames, and the last 16 organisations and a CU owner map are
+       kept in spare macro words.
+     - Planned. test=move, a directed bench run in which sub-channels move,
+       grow, shrink, appear and disappear, every CIF against the model.
    * - 21
      - A packet delivered twice takes a second slot, and both copies fall
        due together.
@@ -176,3 +180,76 @@ from a second review of the plan.
      - Serious
      - The final fragment is placed to end at the store's last byte.
      - test=fragments, final fragment sent first.
+   * - 23
+     - The interface document still delays CIF bit i by d(i mod 16) frames,
+       so a bench written from it expects the old CIFs after a move.
+     - Serious
+     - The sub-channel rule and its open cases are given once, in the
+       interface document's coding section.
+     - test=move and test=workload, every CIF against the model.
+   * - 24
+     - The added assembly, shift and owner registers come to about
+       96,700 um2 of scan flops (estimate), and the frozen outline leaves
+       about 97,000 um2 below 53% utilization.
+     - Serious
+     - Delayed words are assembled in the class register after its ring
+       write, or in one shared register. The interleaver's synthesized area
+       is given in the plan before the RTL review.
+     - Trial synthesis of the interleaver and the CI floorplan check.
+   * - 25
+     - The cycle table omits the worst case. With every sub-channel moved by
+       a shift that is not a multiple of 16 CUs, a class has up to 117 runs
+       of two ring words, about 12,000 to 14,000 exchange cycles
+       (estimate), while mute and errors release frames 6,720 cycles apart.
+     - Minor
+     - The engine's schedule and a bound on busy per frame are given, with
+       the worst case as a row. Each bench case keeps its release spacing
+       above that bound.
+     - Interleaver unit bench with the worst table, and a bench figure of
+       the longest busy.
+   * - 26
+     - A release time that passes while the interleaver clears its owner map
+       waits with no read pending, so RELEASE_LATENCY exceeds 5.
+     - Minor
+     - The release waits for the encoder alone. The encoder holds its table
+       pass until the interleaver's busy is low.
+     - A bench run with a release time in the interleaver's last step, and
+       the release latency figure in every run.
+   * - 27
+     - The frame count that selects the record tables is not named. The
+       stream's count wraps at 5,000, which is not a multiple of 16.
+     - Minor
+     - Record tables and ring slots follow the interleaver's own count of
+       coded frames, muted frames included, cleared by core reset.
+     - test=workload, count wrap from 4,999 to 0.
+   * - 28
+     - No order is given between the table pass and the frame's words, nor
+       that muted frames and the empty table after reset have a pass.
+     - Minor
+     - Every frame has exactly one 64-entry pass in SubChId order, ended
+       before its first CIF word, checked by an assertion.
+     - Assertion in the unit and top benches, test=mute.
+   * - 29
+     - The slot start of an older-frame read and the select of four address
+       sources are not placed, so either can enter the one-cycle
+       base-plus-pointer loop.
+     - Minor
+     - The slot start has its own register, the source select follows the
+       loop's register stage, and the widths of the shift and q are given.
+     - Sign-off setup on the loop path, and an assertion that each ring
+       access falls in the slot of its frame.
+   * - 30
+     - test=move has no muted frame after the change, no core reset with
+       history, no reused SubChId, no shift at CU 863 and no frame of 64
+       sub-channels.
+     - Minor
+     - The move case gains a muted frame and a frame of 64 sub-channels, and
+       the core reset run checks the 16 CIFs after the reset.
+     - test=move and test=reset_core, as extended.
+   * - 31
+     - Overlapping records or S + Z above 864 would give CUs to the later
+       SubChId in the owner map without any sign.
+     - Minor
+     - The table contract (no overlap, Z above zero, S + Z at most 864) is
+       stated and asserted at table_*.
+     - Assertion in the top bench over every run.

@@ -72,7 +72,44 @@ plus NET_DELAY, with local time from vigor_local_time, and starts the
 encoder on it when the time has passed. The encoder loads the 64-entry
 sub-channel table from the frame's stream list, codes the FIC and each
 sub-channel, and passes the CIF to the time interleaver, which delays each
-bit by 0 to 15 frames. vigor_cif_tx drives the CIF port.
+bit of a sub-channel by 0 to 15 frames. vigor_cif_tx drives the CIF port.
+
+Time interleaving follows ETSI EN 300 401, clause 12, which interleaves each
+sub-channel on its own, so the delayed bits of a sub-channel follow it when
+it moves or changes size. A sub-channel is identified by its SubChId, and
+its organisation in a frame is the start S and size Z (in CUs of 64 bits)
+given by the table that codes the frame. Take the output bit at CIF position
+p of frame R, inside sub-channel s with start S_R, and let k = p mod 16 be
+its class, d(k) its delay and o = p - 64 S_R its offset. If s is in the table
+of frame R - d(k) with start S' and size Z', and o < 64 Z', the bit is bit
+64 S' + o of the coded CIF of frame R - d(k). Otherwise it is zero. Bits of
+CUs that no sub-channel of frame R covers are zero. Starts are whole CUs, a
+multiple of 16 bits, so a sub-channel that keeps its start and size is
+interleaved exactly as by CIF position.
+
+The cases that this rule leaves open are settled as in the next table.
+
+.. table:: Interleaver cases
+
+   ================================== ==================================================
+   Case                               Rule
+   ================================== ==================================================
+   Frames before the last core reset  Read as zero. Class k reads zero until d(k) frames
+                                      have been coded since the reset.
+   Muted frame                        Keeps the organisation of the table in force, with
+                                      zero data.
+   Stream that is not coded           Is not part of its frame's organisation, so its
+                                      SubChId counts as absent in that frame.
+   SubChId absent in between          Only frames R and R - d(k) are compared. A SubChId
+                                      found in both carries its bits over.
+   SubChId taken by another stream    Counts as the same sub-channel, since the SubChId
+                                      is the only identity in the ETI.
+   Change of protection only          Has no effect. Only start and size are compared.
+   Sub-channel that grows             Zero from offset 64 Z' on.
+   Sub-channel that shrinks           Bits past the new size are not sent.
+   CUs that a sub-channel leaves      Zero from the frame in which no sub-channel
+                                      covers them.
+   ================================== ==================================================
 
 Configuration requests arrive in-band as "CF" packets through their own FIFO,
 so they never wait behind data, and each request gets one reply on the
@@ -136,7 +173,8 @@ the macro pins by the wrapper, and all logic on it waits a cycle.
    ============ ================================== ================================ =========
    FS0, FS1     RM_IHPSG13_1P_1024x64_c2_bm_bist   One packet each, 32 codewords    1,020
    RB0 to RB2   RM_IHPSG13_1P_2048x64_c2_bm_bist   Eight 768-word frame slots       6,144
-   TI0 to TI3   RM_IHPSG13_1P_2048x64_c2_bm_bist   Sixteen delay classes            6,480
+   TI0 to TI3   RM_IHPSG13_1P_2048x64_c2_bm_bist   Fifteen delay rings, 16 frame    7,910
+                                                   organisations, CU owner map
    ============ ================================== ================================ =========
 
 A fragment store holds 8,192 bytes. The largest protected packet is 32 rows
@@ -146,10 +184,30 @@ words, 64 stream descriptors, and 690 words (5,520 bytes) of stream data,
 more than the 5,184 bytes of the least protected full CIF (EEP 4-A, rate
 3/4). Eight slots hold 192 ms of frames.
 
-Class k of the interleaver holds d(k) x 54 words, since each class has 3,456
-bits a frame. The sixteen delays add up to 120 frames, so the rings take
-6,480 words. Classes are paired so that each macro holds delays that add up
-to 30 frames, 1,620 of its 2,048 words.
+Each class of the interleaver has 3,456 bits a frame, 54 words of 64 bits,
+and class k from 1 to 15 keeps d(k) + 1 frames in its ring. The extra frame
+lets the current frame be written while every word of the frame it reads
+from is still intact, which a moved sub-channel needs. Class 0 has no delay
+and is not stored. Classes are paired so that each macro holds delays that
+add up to 30 frames. The rings then take 34 frames (1,836 words) in TI1 to
+TI3 and 33 frames (1,782 words) in TI0, which holds only three classes.
+
+The organisation of each of the last 16 frames is kept as 64 records of 32
+bits (valid, start and size, indexed by SubChId), 32 words a frame in the
+top 128 words of each macro. The current frame also has an owner map of one
+byte a CU (valid and SubChId), 108 words in TI0. The words used are given in
+the next table.
+
+.. table:: Interleaver words
+
+   ======= ======= ========== ========= ========= =======
+   Macro   Rings   Ring words Owner map Records   Free
+   ======= ======= ========== ========= ========= =======
+   TI0     3       1,782      108       128       30
+   TI1     4       1,836      0         128       84
+   TI2     4       1,836      0         128       84
+   TI3     4       1,836      0         128       84
+   ======= ======= ========== ========= ========= =======
 
 6 Sizes and timing budget
 =========================
@@ -176,7 +234,69 @@ one general GF(256) multiply and one XOR, register to register. The
 interleaver's address issue is a 13-bit base plus a pointer, a compare with
 the ring's end and a select of zero or the pointer plus one. Both must close
 at the slow corner with scan flops, OCV and uncertainty included. No
-multicycle path is used.
+multicycle path is used. In the interleaver the address select (ring write,
+older-frame read, record or owner map) follows the base-plus-pointer adder
+and feeds the address register, so the pointer's feedback keeps only the
+compare and the select. A read of an older frame adds the slot start, the
+block and q to the ring base. The slot start is taken from the head pointer
+into a register in the class's first cycle, and the sum is registered as the
+address, so neither step lies in the loop. The shift D is 11 bits in two's
+complement (-863 to 863), q is its upper 7 bits (-54 to 53) and r its lower
+4 bits.
+
+A frame period is 24 ms, 2,064,384 core_clk cycles, and the encoder codes a
+frame within 20,000 cycles. The interleaver works on a frame alongside the
+encoder. Its engine issues one macro access a cycle, and a read returns
+three cycles after its issue. An exchange takes each class one cycle for its
+ring write, one for each run of the block, one more for a run that needs two
+ring words, and four more at the first CU of a sub-channel, where the record
+must return before the ring reads. A frame adds 64 cycles for the table,
+about 200 for the owner map, 1,800 word cycles, and 140 for the last block
+and the clear. With 64 sub-channels a class has at most 182 runs in a frame
+and as many second reads, which bounds a frame at about 12,700 cycles. The
+unit testbench (tests/unit/vigor_ti_subchannel_tb.sh) measured the cycles
+from the table to busy low given in the next table, at full rate.
+
+.. table:: Interleaver cycles per frame
+
+   ============================================================ ==========
+   Frame                                                        Cycles
+   ============================================================ ==========
+   3 sub-channels in place                                      4,210
+   The same 3 after one moves to CU 100                         4,353
+   64 sub-channels of 4 CUs in place                            9,627
+   64 sub-channels of 13 CUs, each moved by 5 CUs               9,534
+   ============================================================ ==========
+
+The encoder waits before its table pass while the interleaver is busy, so a
+new table never meets an engine that is still working, and the release does
+not wait for the interleaver. A bench case must space its releases by more
+than the encoder's and the interleaver's cycles for its layouts, because a
+frame that overruns backs up the release slots. Frames of a few sub-channels
+take about 4,300 cycles, and the closest cases release frames 6,720 cycles
+apart.
+
+Interleaving by sub-channel adds a shift and a limit for each class, a
+16-byte owner register, one shared 64-bit assembly register and the read
+tags, 608 flops in all. The flow's synthesis stage (make synth, slow corner,
+before scan insertion) gives the figures in the next table, run on commit
+2942da4 and on the RTL with this interleaver. The last row comes from the
+same cells and period applied to the interleaver alone.
+
+.. table:: Synthesized area of the interleaving change
+
+   ============================================ ============ ============
+   Item                                         Before       After
+   ============================================ ============ ============
+   Standard cells of the design                 57,896       60,783
+   Standard-cell area of the design (um2)       1,017,978    1,073,405
+   Flops of the design                          11,686       12,294
+   Standard-cell area of the interleaver (um2)  115,505      173,936
+   ============================================ ============ ============
+
+With scan flops the placed cells grow by about 65,000 um2 (estimate), which
+would take the frozen core from the 52.04% of run place-04 to about 52.7%,
+inside the floorplan check's limit of 53%.
 
 A codeword with 48 erasures needs 48 syndromes of 255 Horner steps. With one
 store byte a cycle broadcast to LANES lanes that is 12,240 / LANES cycles,

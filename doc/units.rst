@@ -320,7 +320,8 @@ release or a muted frame starts in that cycle.
 Ports: clk, rst_n, scan_en, start_valid, start_muted, start_count [12:0],
 busy, done, rd_req, rd_word [9:0], rd_data [63:0], rd_rvalid, out_valid,
 out_ready, out_data [31:0], out_first, out_last, out_fic, out_phase [1:0],
-event_stream_error.
+table_hold, table_valid, table_id [5:0], table_used, table_sad [9:0],
+table_size [9:0], event_stream_error.
 
 Holds vigor_subchannel_table, vigor_enc_profile and the codeword engine
 vigor_enc_codeword (with vigor_enc_coder and vigor_enc_puncture_rom).
@@ -371,6 +372,15 @@ the head in step e, and a write replaces the entry as it leaves the head.
 Each descriptor takes one pass to check for overlap and one more to write.
 The sub-channels are coded in SAD order. A search pass for the next one runs
 while the current one is coded, and the words before it are sent as zeros.
+The first search pass of a frame, which starts with the FIC, also gives the
+table in force to the interleaver. In each of its 64 cycles table_valid is
+high, and table_used, table_sad and table_size (in CUs) describe entry
+table_id, from 0 to 63 in order. Every frame has exactly one such pass before
+its first CIF word, muted frames and the empty table after reset included.
+While table_hold is high the encoder waits after its descriptors, before the
+pass and the FIC. The encoder has already rejected overlapping streams, so
+used entries never overlap, and each has a size above zero and ends at CU
+864 or below.
 
 The codeword engine codes four data bits a cycle. Energy dispersal, the
 convolutional code and puncturing give up to 16 kept bits a cycle, which are
@@ -392,22 +402,83 @@ to done in the next table.
 3.8 vigor_time_interleaver
 --------------------------
 
-Ports: clk, rst_n, scan_en, in_* and out_* streams with the fields of
-section 3.7. Holds TI0 to TI3 (vigor_sram_2048x64).
+Ports: clk, rst_n, scan_en, table_valid, table_id [5:0], table_used,
+table_sad [9:0], table_size [9:0], busy, in_* and out_* streams with the
+fields of section 3.7. Holds TI0 to TI3 (vigor_sram_2048x64).
 
 FIC words pass unchanged. CIF words are handled in blocks of 32 words (1,024
-bits). Class 0 has no delay and passes straight. Each class k from 1 to 15
-has a 64-bit register that gives the two bits of its class to each output
-word and takes the two bits of the input word, so that after a block it
-holds the ring word of the new block. Between blocks the ring engine writes
-each class register at the class pointer, steps the pointer with wrap at the
-ring end, and reads the ring word for the next block into the register. No
-CIF word is taken during this exchange (about 33 cycles a block), but FIC words
-still pass. At full rate a frame takes about 3,550 cycles.
+bits, 16 CUs), block b holding CUs 16b to 16b + 15. Class 0 has no delay and
+passes straight, which relies on the encoder sending zeros outside the
+sub-channels. Each class k from 1 to 15 has a 64-bit register that gives
+the two bits of its class to each output word and takes the two bits of the
+input word, so that after a block it holds the class's ring word of that
+block. CU j of a block lies in bits 63 - 4j to 60 - 4j of a ring word.
 
-The interleaver counts frames since reset, up to 15. Class k reads zero
-while fewer than d(k) frames have passed, so bits of frames before reset
-read as zero. The rings are given in section 5.
+A frame passes through the steps in the next table. busy
+is high from the first table entry until the owner map is clear again, and
+after reset until the first clear ends. It drives the encoder's table_hold,
+so a new table never arrives while the engine works. CIF words wait while
+no table has come.
+
+.. table:: Interleaver frame steps
+
+   ============ ================================================================
+   Step         Work
+   ============ ================================================================
+   Table        Each entry from the encoder is written, in the cycle after
+                table_valid, as the record of SubChId table_id for the frame.
+   Owner map    The frame's 32 record words are read back, and each CU of a
+                valid record gets the owner byte 0x80 + SubChId, written with
+                byte masks.
+   Exchange 0   The delayed words of block 0 are assembled for every class.
+   Blocks       32 CIF words pass. The exchange then writes each class register
+                at its ring pointer and assembles the delayed words of the next
+                block. No CIF word is taken during an exchange, but FIC words
+                still pass.
+   End          After block 53 every class register is written, and the 108
+                owner words are cleared.
+   ============ ================================================================
+
+A record holds the fields in the next table. SubChId e lies in bits 31:0
+(e even) or 63:32 (e odd) of word e div 2 of its frame's record table.
+
+.. table:: Organisation record
+
+   ========= ======================================================
+   Bits      Content
+   ========= ======================================================
+   9:0       Start S in CUs
+   19:10     Size Z in CUs
+   20        Valid, the SubChId is coded in this frame
+   31:21     Zero
+   ========= ======================================================
+
+To assemble the delayed word of block b for class k, the owner bytes of the
+block's 16 CUs are read into a register, and the block is split into runs
+of CUs with the same owner byte. A run without an owner stays zero. At the
+first CU of a sub-channel (start S_R) the record of its SubChId in frame
+R - d(k) is read. The class then keeps the shift D = S' - S_R and the limit
+S_R + Z' until the next sub-channel starts, and an absent record gives no
+shift and a limit of 0. CU c of a run takes source CU c + D when c is below
+the limit, and is zero otherwise. With D = 16q + r and r from 0 to 15, the
+source CUs come from ring words b + q and b + q + 1 of frame R - d(k), both
+rotated left by 4r bits, the first for CUs j < 16 - r of the block and the
+second for the others. Each of the two words that has CUs to give is read
+once, and its rotated bits are merged under a CU mask into a single 64-bit
+assembly register shared by the classes, which loads the class register in
+the cycle after the class's last read. A class for which fewer than d(k)
+frames have been coded since reset reads nothing and loads zero. The shift
+and limit of the 15 classes rotate with the pointers through one head
+register. D is 11 bits in two's complement, and the limit is held in 10
+bits, clamped at 1,023.
+
+Class k keeps frame F in slot F mod (d(k) + 1) of its ring, 54 words a slot.
+The write pointer steps once a block and wraps at the ring's end, so the
+slot of frame R - d(k) is the one after the slot being written, or slot 0
+after the last. R is the interleaver's own count of frames coded since the
+last core reset, muted frames included, and not the frame count of the ETI.
+It is kept up to 15 for the zero rule and modulo 16 (f) to select the
+record tables. The rings and tables are given in section 5.
 
 3.9 vigor_cif_tx
 ----------------
@@ -465,37 +536,56 @@ A slot is 768 words. Bytes of a word are in lanes, byte b in bits 8b+7 to
 ===================
 
 Class k of the CIF (bits i with i mod 16 = k) has 3,456 bits a frame, 54
-words of 64 bits. Its ring holds d(k) x 54 words. Classes k and 15 - k have
-delays that add to 15 frames, so two such pairs fill 1,620 words of a macro.
-The rings are placed as in the next table. An address is the 13-bit base
-plus the pointer, and bits 12 and 11 select the macro.
+words of 64 bits. Its ring holds d(k) + 1 frames, (d(k) + 1) x 54 words.
+Classes k and 15 - k have delays that add to 15 frames, so two such pairs
+take 34 frames of a macro, and TI0 holds 33 with three classes. The rings
+are placed as in the next table. An address is 13 bits, and bits 12 and 11
+select the macro.
 
 .. table:: Interleaver rings
 
    ======= ====== ======= ============ ========
    Class   d(k)   Macro   Base         Words
    ======= ====== ======= ============ ========
-   15      15     TI0     0            810
-   7       14     TI0     810          756
-   8       1      TI0     1,566        54
-   1       8      TI1     2,048        432
-   14      7      TI1     2,480        378
-   6       6      TI1     2,858        324
-   9       9      TI1     3,182        486
-   2       4      TI2     4,096        216
-   13      11     TI2     4,312        594
-   5       10     TI2     4,906        540
-   10      5      TI2     5,446        270
-   3       12     TI3     6,144        648
-   12      3      TI3     6,792        162
-   4       2      TI3     6,954        108
-   11      13     TI3     7,062        702
+   15      15     TI0     0            864
+   7       14     TI0     864          810
+   8       1      TI0     1,674        108
+   1       8      TI1     2,048        486
+   14      7      TI1     2,534        432
+   6       6      TI1     2,966        378
+   9       9      TI1     3,344        540
+   2       4      TI2     4,096        270
+   13      11     TI2     4,366        648
+   5       10     TI2     5,014        594
+   10      5      TI2     5,608        324
+   3       12     TI3     6,144        702
+   12      3      TI3     6,846        216
+   4       2      TI3     7,062        162
+   11      13     TI3     7,224        756
    ======= ====== ======= ============ ========
 
-Each block reads the class's oldest ring word at its pointer, writes the new
-word at the same place and steps the pointer, with a wrap to zero after the
-ring's last word. The address issue (base plus pointer, compare with the ring
-end, select zero or pointer + 1) is one cycle, register to register. The
-pointers of the 15 classes rotate through a single head register, so one
-compare and one incrementer serve all rings. Reads and writes of one macro
-use different cycles.
+Each block writes the class's new word at its pointer and steps the
+pointer, with a wrap to zero after the ring's last word. The address issue
+(base plus pointer, compare with the ring end, select zero or pointer + 1)
+is one cycle, register to register. The pointers of the 15 classes rotate
+through a single head register, so one compare and one incrementer serve all
+rings. A read of the older frame adds the slot start, the block and q to the
+base, registered in two steps, and is not part of that loop.
+
+The tables are placed as in the next table, f being the frame count modulo
+16.
+
+.. table:: Interleaver tables
+
+   ================ ======= ========================== ==========================
+   Table            Macro   Addresses                  Entry
+   ================ ======= ========================== ==========================
+   Owner map        TI0     1,792 to 1,899             CU c in word c div 8,
+                                                       bits 8 (c mod 8) + 7 to
+                                                       8 (c mod 8)
+   Records of f     f div 4 2,048 (f div 4) + 1,920 +  SubChId e in word e div 2
+                            32 (f mod 4), 32 words
+   ================ ======= ========================== ==========================
+
+Reads and writes of one macro use different cycles. A read returns its word
+in the wrapper's read register three cycles after the engine issues it.

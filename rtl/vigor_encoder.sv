@@ -25,6 +25,12 @@ module vigor_encoder (
   output logic        out_last,
   output logic        out_fic,
   output logic [1:0]  out_phase,
+  input  logic        table_hold,
+  output logic        table_valid,
+  output logic [5:0]  table_id,
+  output logic        table_used,
+  output logic [9:0]  table_sad,
+  output logic [9:0]  table_size,
   output logic        event_stream_error
 );
 
@@ -228,7 +234,9 @@ module vigor_encoder (
           end
         end
         ST_FIC_START: begin
-          state <= ST_FIC;
+          if (!table_hold) begin
+            state <= ST_FIC;
+          end
         end
         ST_FIC,
         ST_SUB: begin
@@ -365,7 +373,7 @@ module vigor_encoder (
 
   assign scan_start_load   = (state == ST_DESC_CHECK) && desc_legal;
   assign scan_start_insert = (state == ST_DESC_WRITE) && desc_legal && !conflict;
-  assign scan_start_search = (state == ST_FIC_START) || (state == ST_SUB_START);
+  assign scan_start_search = (state == ST_FIC_START && !table_hold) || (state == ST_SUB_START);
   assign scan_busy         = scan_issue || stage_active;
   assign table_insert      = scan_issue && (scan_mode == SCAN_INSERT) && (scan_index == desc_scid);
   assign candidate         = head_valid && (!threshold_valid || head_sad > threshold)
@@ -438,6 +446,14 @@ module vigor_encoder (
     end
   end
 
+  // The first search of a frame shows the whole table to the interleaver.
+  // The profile then decodes the head entry, which gives its size.
+  assign table_valid = scan_issue && (scan_mode == SCAN_SEARCH) && !threshold_valid;
+  assign table_id    = scan_index;
+  assign table_used  = head_valid;
+  assign table_sad   = head_sad;
+  assign table_size  = profile_size[9:0];
+
   always_comb begin
     if (divide_last) begin
       profile_option_b = desc_tpl[2];
@@ -466,7 +482,7 @@ module vigor_encoder (
   );
 
   // Codeword engine, FIC as 21 blocks of PI_16 and 3 of PI_15
-  assign codeword_start = (state == ST_FIC_START) || (state == ST_SUB_START);
+  assign codeword_start = (state == ST_FIC_START && !table_hold) || (state == ST_SUB_START);
   assign codeword_fic   = (state == ST_FIC_START);
   assign codeword_first = codeword_fic ? FIC_FIRST_WORD : best_first;
   assign codeword_l1    = codeword_fic ? 11'd21 : profile_l1;

@@ -175,6 +175,14 @@ module vigor_mfe #(
   logic         coded_fic;
   logic [1:0]   coded_phase;
 
+  // Encoder table to the interleaver
+  logic         table_valid;
+  logic [5:0]   table_id;
+  logic         table_used;
+  logic [9:0]   table_sad;
+  logic [9:0]   table_size;
+  logic         interleave_busy;
+
   // Interleaver output
   logic         cif_out_valid;
   logic         cif_out_ready;
@@ -564,27 +572,39 @@ module vigor_mfe #(
     .out_last           (coded_last),
     .out_fic            (coded_fic),
     .out_phase          (coded_phase),
+    .table_hold         (interleave_busy),
+    .table_valid        (table_valid),
+    .table_id           (table_id),
+    .table_used         (table_used),
+    .table_sad          (table_sad),
+    .table_size         (table_size),
     .event_stream_error (event_stream_error)
   );
 
   vigor_time_interleaver u_time_interleaver (
-    .clk       (core_clock),
-    .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (coded_valid),
-    .in_ready  (coded_ready),
-    .in_data   (coded_data),
-    .in_first  (coded_first),
-    .in_last   (coded_last),
-    .in_fic    (coded_fic),
-    .in_phase  (coded_phase),
-    .out_valid (cif_out_valid),
-    .out_ready (cif_out_ready),
-    .out_data  (cif_out_data),
-    .out_first (cif_out_first),
-    .out_last  (cif_out_last),
-    .out_fic   (cif_out_fic),
-    .out_phase (cif_out_phase)
+    .clk         (core_clock),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .table_valid (table_valid),
+    .table_id    (table_id),
+    .table_used  (table_used),
+    .table_sad   (table_sad),
+    .table_size  (table_size),
+    .busy        (interleave_busy),
+    .in_valid    (coded_valid),
+    .in_ready    (coded_ready),
+    .in_data     (coded_data),
+    .in_first    (coded_first),
+    .in_last     (coded_last),
+    .in_fic      (coded_fic),
+    .in_phase    (coded_phase),
+    .out_valid   (cif_out_valid),
+    .out_ready   (cif_out_ready),
+    .out_data    (cif_out_data),
+    .out_first   (cif_out_first),
+    .out_last    (cif_out_last),
+    .out_fic     (cif_out_fic),
+    .out_phase   (cif_out_phase)
   );
 
   vigor_cif_tx u_cif_tx (

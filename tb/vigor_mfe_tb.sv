@@ -1137,9 +1137,15 @@ module vigor_mfe_tb;
 
   // Whole case, every CIF word and the case's counters
   task automatic run_case(input string name);
+    monitors_on      = 1'b0;
+    cif_index        = 0;
+    cif_mismatches   = 0;
+    cif_frames_begun = 0;
+    cif_end_stall    = -1;
+    cif_stall_left   = 0;
     load_case(name);
     if (name == "workload" && meta[11] != 1) fail("the workload must run ref_clk at its real period");
-    watchdog_ns = drain_ticks() * ref_period_ps / 1000 + 5_000_000;
+    watchdog_ns = $time + drain_ticks() * ref_period_ps / 1000 + 5_000_000;
     cif_limit = cif_words;
     bench_start();
     monitors_on = 1'b1;
@@ -1875,6 +1881,8 @@ module vigor_mfe_tb;
     cfg_check(REG_FS_DROPPED, 32'd0, "FS_DROPPED");
   endtask
 
+  `include "tb/vigor_mfe_horizon.svh"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1886,6 +1894,7 @@ module vigor_mfe_tb;
   endtask
 
   longint watchdog_ns = 50_000_000;
+  string  next_name;
 
   initial begin
     real period;
@@ -1894,10 +1903,11 @@ module vigor_mfe_tb;
     if (random_state == 0) random_state = 1;
     if ($value$plusargs("period_ns=%f", period)) core_period_ps = int'(period * 1000.0);
     if ($value$plusargs("cases=%s", case_folder)) ;
+    if (!$value$plusargs("next=%s", next_name)) next_name = "";
     $display("%s seed %0d core_clk %0d ps", test_name, seed, core_period_ps);
 
     case (test_name)
-      "workload", "reconfig", "mute", "errors", "fragments": run_case(test_name);
+      "workload", "reconfig", "mute", "errors", "fragments", "move": run_case(test_name);
       "config":      run_config();
       "reset_core":  run_reset(3'b001);
       "reset_net":   run_reset(3'b010);
@@ -1905,7 +1915,16 @@ module vigor_mfe_tb;
       "reset_all":   run_reset_all();
       "reset_sweep": run_reset_sweep();
       "stall":       run_stall();
+      "horizon":     run_horizon();
       default:       fail({"unknown test ", test_name});
+    endcase
+
+    // A second case in the same run, from a fresh reset, keeps the bench
+    // within its twelve runs
+    case (next_name)
+      "":                                                   ;
+      "workload", "reconfig", "mute", "errors", "fragments", "move": run_case(next_name);
+      default:       fail({"unknown next case ", next_name});
     endcase
     finish_run();
   end

@@ -24,7 +24,7 @@ kit_models=(
 
 runs=(
   "+test=workload"
-  "+test=reconfig"
+  "+test=reconfig +next=move"
   "+test=mute"
   "+test=errors"
   "+test=fragments"

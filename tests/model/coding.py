@@ -195,24 +195,33 @@ def muted_table(table):
 # Time interleaver and output words
 # ----------------------------------------------------------------------------
 class TimeInterleaver:
-    """Delays CIF bit i by DELAYS[i mod 16] frames, history zero after reset."""
+    """Interleaves each sub-channel on its own, by SubChId.
+
+    Bit o of a sub-channel in frame r is bit o of the same SubChId in frame
+    r - d(o mod 16), at that frame's SAD. It is zero where the sub-channel
+    was absent or shorter then, or the frame came before reset. Bits in no
+    sub-channel are zero.
+    """
 
     def __init__(self):
         self.history = []
 
-    def push(self, cif):
+    def push(self, cif, table):
+        layout = {entry["scid"]: (entry["sad"] * CU_BITS, entry["size"] * CU_BITS) for entry in table}
+        frames = self.history + [(bytes(cif), layout)]
         out = bytearray(CIF_BITS)
-        for k in range(16):
-            delay = DELAYS[k]
-            if delay == 0:
-                source = cif
-            elif delay <= len(self.history):
-                source = self.history[-delay]
-            else:
-                continue
-            out[k::16] = source[k::16]
-        self.history.append(bytes(cif))
-        del self.history[:-15]
+        for scid, (start, size) in layout.items():
+            for k in range(16):
+                delay = DELAYS[k]
+                if delay >= len(frames):
+                    continue
+                source, source_layout = frames[-1 - delay]
+                if scid not in source_layout:
+                    continue
+                source_start, source_size = source_layout[scid]
+                length = min(size, source_size)
+                out[start + k:start + length:16] = source[source_start + k:source_start + length:16]
+        self.history = frames[-15:]
         return out
 
 
@@ -256,5 +265,5 @@ class Encoder:
         fic_bits = code_fic(fic)
         if len(fic_bits) != FIC_BITS:
             raise ValueError("FIC coded to %d bits" % len(fic_bits))
-        cif = self.interleaver.push(build_cif(table))
+        cif = self.interleaver.push(build_cif(table), table)
         return output_frame(fic_bits, cif, count)

@@ -550,11 +550,39 @@ def fragments():
     return case
 
 
+def move():
+    # From frame 15 on, sub-channel 1 moves from CU 0 to CU 100 and sub-channel
+    # 5 takes CU 0. Sub-channel 2 grows in place, 3 moves 10 CUs down and
+    # shrinks, 4 moves by two whole blocks of 16 CUs, 7 moves 5 CUs up and
+    # grows, and 6 is dropped. Frames 0 to 14 fill every delay class first,
+    # and frames 15 to 31 hold every CIF that mixes the two layouts and the
+    # first that does not. Meta word 14 is the frame of the change. Frames go
+    # out 125 us apart at real clock periods with no erasures, so the run
+    # stays short.
+    case = Case("move", 16, time_set=5000, net_delay=MS // 2, first_send=MS // 8, spacing=MS // 8, speedup=1,
+                lead=MS // 2, margin=MS // 4, first_count=2500, pseq=30000)
+    change = 15
+    frames = change + 17
+    case.specific = [change, 0]
+    before = ((1, 0, "A", 3, 192), (2, 48, "A", 2, 96), (3, 200, "B", 1, 96), (4, 300, "A", 1, 48),
+              (6, 500, "A", 4, 48), (7, 700, "A", 3, 48))
+    after = ((5, 0, "A", 4, 96), (2, 48, "A", 2, 144), (1, 100, "A", 3, 192), (3, 190, "B", 4, 96),
+             (4, 332, "A", 1, 48), (7, 705, "A", 2, 72))
+    for number in range(frames):
+        layout = before if number < change else after
+        streams = [stream(scid, sad, eep(option, level), length, case.random)
+                   for scid, sad, option, level, length in layout]
+        af = case.af(case.frame(number, streams))
+        case.pft(number, af, rsk=207, fcount=6)
+    case.build(frames)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     print("%-10s %6s %7s %9s %8s %8s %6s" % ("case", "frames", "packets", "codewords", "most",
                                             "released", "muted"))
-    for builder in (workload, reconfig, mute, errors, fragments):
+    for builder in (workload, reconfig, mute, errors, fragments, move):
         case = builder()
         s = case.summary
         print("%-10s %6d %7d %9d %8d %8d %6d" % (case.name, s["frames"], s["packets"], s["codewords"],

@@ -355,15 +355,96 @@ def stale_frame():
 # ============================================================================
 # Interleaver and output frames
 # ============================================================================
+def entry(scid, sad, size):
+    return dict(scid=scid, sad=sad, size=size)
+
+
 @test
 def interleaver_delays():
     interleaver = coding.TimeInterleaver()
+    whole = [entry(1, 0, coding.CIF_CUS)]
     ones = bytes([1]) * coding.CIF_BITS
-    outputs = [interleaver.push(ones if frame == 0 else bytes(coding.CIF_BITS)) for frame in range(17)]
+    outputs = [interleaver.push(ones if frame == 0 else bytes(coding.CIF_BITS), whole) for frame in range(17)]
     for frame, cif in enumerate(outputs):
         for k in range(16):
             expected = 1 if coding.DELAYS[k] == frame else 0
             assert cif[k] == expected and cif[k + 16 * 3000] == expected, (frame, k)
+
+
+def interleaver_rule(frames, tables, frame, position):
+    """Output bit at CIF position of a frame, worked out one bit at a time."""
+    for scid, (start, size) in tables[frame].items():
+        offset = position - start * coding.CU_BITS
+        if 0 <= offset < size * coding.CU_BITS:
+            source = frame - coding.DELAYS[position % 16]
+            if source < 0 or scid not in tables[source]:
+                return 0
+            source_start, source_size = tables[source][scid]
+            if offset >= source_size * coding.CU_BITS:
+                return 0
+            return frames[source][source_start * coding.CU_BITS + offset]
+    return 0
+
+
+@test
+def interleaver_by_subchannel():
+    # Random layouts that move, resize, add and drop sub-channels, against the rule bit by bit
+    generator = random.Random(7)
+    interleaver = coding.TimeInterleaver()
+    frames, tables, outputs = [], [], []
+    for frame in range(40):
+        table = {}
+        used = 0
+        for scid in generator.sample(range(64), generator.randint(0, 6)):
+            size = generator.randint(1, 40)
+            start = used + generator.randint(0, 30)
+            if start + size > coding.CIF_CUS:
+                break
+            table[scid] = (start, size)
+            used = start + size
+        cif = bytes(generator.randrange(2) for _ in range(coding.CIF_BITS))
+        frames.append(cif)
+        tables.append(table)
+        outputs.append(interleaver.push(cif, [entry(scid, *place) for scid, place in table.items()]))
+    for frame in range(40):
+        positions = generator.sample(range(coding.CIF_BITS), 400)
+        for scid, (start, size) in tables[frame].items():
+            positions += range(start * coding.CU_BITS, (start + size) * coding.CU_BITS)
+        for position in positions:
+            assert outputs[frame][position] == interleaver_rule(frames, tables, frame, position), (frame, position)
+
+
+@test
+def interleaver_move():
+    # Sub-channel 9 moves from CU 0 to CU 100 at frame 20 and keeps its interleaving
+    interleaver = coding.TimeInterleaver()
+    size = 12 * coding.CU_BITS
+    data = [bytes(random.Random(frame).randrange(2) for _ in range(size)) for frame in range(40)]
+    for frame in range(40):
+        sad = 0 if frame < 20 else 100
+        cif = bytearray(coding.CIF_BITS)
+        cif[sad * coding.CU_BITS:sad * coding.CU_BITS + size] = data[frame]
+        out = interleaver.push(cif, [entry(9, sad, 12)])
+        window = out[sad * coding.CU_BITS:sad * coding.CU_BITS + size]
+        for offset in range(size):
+            source = frame - coding.DELAYS[offset % 16]
+            assert window[offset] == (data[source][offset] if source >= 0 else 0), (frame, offset)
+        assert not any(out[:sad * coding.CU_BITS]) and not any(out[sad * coding.CU_BITS + size:])
+
+
+@test
+def interleaver_resize():
+    # Sub-channel 3 grows from 4 to 6 CUs and then shrinks to 2. Grown bits read zero until refilled.
+    interleaver = coding.TimeInterleaver()
+    ones = bytes([1]) * coding.CIF_BITS
+    sizes = [4] * 16 + [6] * 16 + [2] * 16
+    for frame, size in enumerate(sizes):
+        out = interleaver.push(ones, [entry(3, 10, size)])
+        for offset in range(size * coding.CU_BITS):
+            source = frame - coding.DELAYS[offset % 16]
+            expected = int(source >= 0 and offset < sizes[source] * coding.CU_BITS)
+            assert out[640 + offset] == expected, (frame, offset)
+        assert sum(out) == sum(out[640:640 + size * coding.CU_BITS])
 
 
 @test
@@ -380,6 +461,30 @@ def muted_frame():
     assert len(words) == coding.FRAME_WORDS
     assert words[0] >> 35 == 0b10101 and words[-1] >> 35 == 0b10010
     assert (words[71] >> 35) & 1 == 1 and (words[72] >> 35) & 1 == 0
+
+
+@test
+def muted_frame_keeps_layout():
+    # A muted frame keeps the table with zero data, so the sub-channel keeps its history through it
+    data = bytes(range(48))
+    streams = [dict(scid=4, sad=20, tpl=0x22, data=data)]
+    encoder = coding.Encoder()
+    encoder.released(0, coding.muted_fic(), streams)
+    encoder.muted(1)
+    words = encoder.released(2, coding.muted_fic(), streams)
+    table, _ = coding.subchannel_table(streams)
+    released = coding.code_subchannel(data, table[0]["blocks"])
+    muted = coding.code_subchannel(bytes(48), table[0]["blocks"])
+    coded = {0: released, 1: muted, 2: released}
+    bits = []
+    for word in words[coding.FIC_WORDS:]:
+        bits += [(word >> (31 - t)) & 1 for t in range(32)]
+    start = 20 * coding.CU_BITS
+    for offset in range(len(coded[0])):
+        delay = coding.DELAYS[offset % 16]
+        expected = coded[delay][offset] if delay <= 2 else 0
+        assert bits[start + offset] == expected, offset
+    assert not any(bits[:start]) and not any(bits[start + len(coded[0]):])
 
 
 @test
