@@ -42,6 +42,7 @@ set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
                      sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8}
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
+set tie_tile        40.0
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,7 +75,7 @@ set pair_gap        80.0
 # The rows east of TI1 and TI3 must be wider than one TopMetal1 strap pitch,
 # or their rails can miss every strap
 set east_gap        120.0
-set store_west_gap  150.0
+set store_west_gap  800.0
 set store_pin_gap   230.0
 
 # Pin edges, by port pattern. Spans are in die coordinates along the edge;
@@ -122,6 +123,11 @@ set macro_strap_edge   15.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.55
+
+# The net domain is fenced beside its west pins during global placement
+# (core coordinates, um)
+set net_fence       {0.0 1215.0 600.0 1914.0}
+set net_fence_root  u_net_clock_mux.u_cell
 set track_pitch_x   0.48
 set track_pitch_y   0.42
 set layer_adjust    0.3
@@ -162,6 +168,7 @@ set macro_clock_pin   A_CLK
 set macro_branch_cell sg13g2_buf_16
 set macro_branch_groups 5
 set port_buffer_cell  sg13g2_buf_8
+set root_mux_cell     sg13g2_mux2_2
 
 # Delay that sets the macro lead and balances the trees in shift
 set skew_schedule     signoff/skew_schedule.toml

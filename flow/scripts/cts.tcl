@@ -15,20 +15,25 @@ set_wire_rc -clock {*}$clock_wire_rc
 # ----------------------------------------------------------------------------
 # Port buffers, root muxes and root buffers
 # ----------------------------------------------------------------------------
-# Every clock port gets a buffer at its pin. The placer pulls each root mux
-# towards its registers and the tree builder moves it to the middle of its
-# tree, so each mux is put at its own port and fixed there once legal. A
-# root buffer beside it drives the trunk, which a mux cannot.
+# The placer pulls each root mux towards its registers and the tree builder
+# moves it to the middle of its tree, so each mux is put at its own port
+# and fixed there once legal. The ports drive their muxes and scan_clk's
+# branch buffers with no port buffer, which added 0.12 ns to every latency
+# of a tree in run route4. The mux is sized up, and a root buffer beside it
+# drives the trunk, which a mux cannot.
+set mux_master [[ord::get_db] findMaster $root_mux_cell]
+set port_points [dict create]
 foreach port $clock_ports {
   set pin_net [[$block findBTerm $port] getNet]
   puts "Buffers taken off $port: [strip_buffers $pin_net]"
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 10.0])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $row_height])}]
-  set loads [input_iterms $pin_net]
-  insert_ahead $loads $port_buffer_cell ${port}_port $x $y
+  dict set port_points $port [list $x $y]
   if {[dict exists $clock_roots $port]} {
-    [$block findInst [dict get $clock_roots $port]] setLocation $x $y
+    set mux [$block findInst [dict get $clock_roots $port]]
+    $mux setLocation $x $y
+    $mux swapMaster $mux_master
   }
 }
 
@@ -74,9 +79,6 @@ puts "Clock gates moved to their registers: $moved"
 
 global_connect
 detailed_placement
-foreach port $clock_ports {
-  [$block findInst ${port}_port] setPlacementStatus FIRM
-}
 dict for {clock name} $clock_roots {
   [$block findInst $name] setPlacementStatus FIRM
   [$block findInst ${clock}_root] setPlacementStatus FIRM
@@ -413,9 +415,9 @@ detailed_placement
 # branch of their own, whose delay later balances the trees in shift, where
 # functional paths between them are timed on scan_clk. The tree builder's
 # wire repair buffers the long scan_clk net first, and those buffers go.
-set scan_net [[[$block findInst scan_clk_port] findITerm X] getNet]
+set scan_net [[$block findBTerm scan_clk] getNet]
 puts "Buffers taken off scan_clk: [strip_buffers $scan_net]"
-set scan_origin [[$block findInst scan_clk_port] getLocation]
+set scan_origin [dict get $port_points scan_clk]
 foreach iterm [input_iterms $scan_net] {
   set clock [dict get [lreverse $clock_roots] [[$iterm getInst] getName]]
   if {$clock ne "core_clk"} {

@@ -4,6 +4,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/scan_stitch.tcl
+source flow/scripts/clock_tree.tcl
 open_stage 4_pdn
 set block [ord::get_db_block]
 
@@ -12,9 +13,89 @@ set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_la
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
+# Net domain fence
+# ----------------------------------------------------------------------------
+# The FIFO storage is written on net_clk and read on core_clk, and the
+# placer pulled it towards its readers, which spread net_clk's registers
+# over 1.7 mm in run route4 and gave its tree arms of over 1 mm. Every
+# register and gate below the net_clk root mux is therefore fenced beside
+# the west pins. The fence holds for global placement only, so that buffers
+# added later may stand anywhere.
+proc tree_sinks {root} {
+  set sinks {}
+  set nets [list [[output_iterm $root] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend sinks $inst
+      if {[is_tree_cell [$inst getMaster]]} {
+        set output [output_iterm $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+set core [$block getCoreArea]
+lassign $net_fence x0 y0 x1 y1
+set region [odb::dbRegion_create $block net_domain]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {[$core xMin] + [dbu $x0]}] [expr {[$core yMin] + [dbu $y0]}] \
+  [expr {[$core xMin] + [dbu $x1]}] [expr {[$core yMin] + [dbu $y1]}]
+set group [odb::dbGroup_create $region net_domain]
+# The logic in the registers' fan-in cones goes with them, or it would be
+# kept out of the fence
+proc fan_in_cones {sinks} {
+  set seen [dict create]
+  foreach inst $sinks {
+    dict set seen [$inst getName] $inst
+  }
+  set todo $sinks
+  while {[llength $todo]} {
+    set todo [lassign $todo inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[dict exists $seen [$source getName]] || [$master isBlock] || [$master isSequential] ||
+          [$source getName] in [dict values $::clock_roots]} {
+        continue
+      }
+      dict set seen [$source getName] $source
+      lappend todo $source
+    }
+  }
+  return [dict values $seen]
+}
+
+set sinks [tree_sinks [$block findInst $net_fence_root]]
+set fenced [fan_in_cones $sinks]
+puts "Net domain registers and gates: [llength $sinks]"
+foreach inst $fenced {
+  $group addInst $inst
+}
+puts "Net domain cells fenced: [llength $fenced]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # ----------------------------------------------------------------------------
 # Port buffers and scan chains
@@ -22,6 +103,51 @@ global_placement -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 stitch_scan_chains $out/reports/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Shared tie cells
+# ----------------------------------------------------------------------------
+# Synthesis gives every constant pin a tie cell of its own, and every flop
+# without a reset has its reset pin tied high (5,833 ties in run route4).
+# Ties in one tile of the placement share the first of them, up to the
+# fanout limit.
+proc share_ties {master tile limit} {
+  set block [ord::get_db_block]
+  set tiles [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend tiles "[expr {$x / [dbu $tile]}] [expr {$y / [dbu $tile]}]" $inst
+  }
+  set before 0
+  set removed 0
+  dict for {key ties} $tiles {
+    set keeper ""
+    foreach inst $ties {
+      incr before
+      set net [[output_iterm $inst] getNet]
+      set loads [input_iterms $net]
+      if {$keeper ne "" && [llength [input_iterms $keeper]] + [llength $loads] <= $limit} {
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $keeper
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      } else {
+        set keeper $net
+      }
+    }
+  }
+  puts "Tie cells $master: $before before, [expr {$before - $removed}] after sharing"
+}
+
+foreach tie [list [lindex $tie_high 0] [lindex $tie_low 0]] {
+  share_ties $tie $tie_tile $cts_max_fanout
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal placement
