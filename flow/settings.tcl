@@ -144,6 +144,7 @@ set cts_cluster_span  60.0
 set cts_buffer_step   600.0
 set cts_max_fanout    8
 set cts_arm_limit     400.0
+set level_step        0.17
 
 # Trunk nets take a double-width, double-spacing rule on Metal4 and Metal5.
 # The clock-wire model is that rule's: Metal5 across, Metal4 upright, with

@@ -17,23 +17,31 @@ set_wire_rc -clock {*}$clock_wire_rc
 # ----------------------------------------------------------------------------
 # The placer pulls each root mux towards its registers and the tree builder
 # moves it to the middle of its tree, so each mux is put at its own port
-# and fixed there once legal. The ports drive their muxes and scan_clk's
-# branch buffers with no port buffer, which added 0.12 ns to every latency
-# of a tree in run route4. The mux is sized up, and a root buffer beside it
-# drives the trunk, which a mux cannot.
+# and fixed there once legal. A port drives its mux directly: a port buffer
+# added 0.12 ns to every latency of a tree in run route4. The scan_clk port
+# drives the core_clk mux and one port buffer, which feeds the branches to
+# the net_clk and ref_clk muxes. The mux is sized up, and a root buffer
+# beside it drives the trunk, which a mux cannot.
 set mux_master [[ord::get_db] findMaster $root_mux_cell]
-set port_points [dict create]
+set core_mux [$block findInst [dict get $clock_roots core_clk]]
 foreach port $clock_ports {
   set pin_net [[$block findBTerm $port] getNet]
   puts "Buffers taken off $port: [strip_buffers $pin_net]"
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 10.0])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $row_height])}]
-  dict set port_points $port [list $x $y]
   if {[dict exists $clock_roots $port]} {
     set mux [$block findInst [dict get $clock_roots $port]]
     $mux setLocation $x $y
     $mux swapMaster $mux_master
+  } else {
+    set loads {}
+    foreach iterm [input_iterms $pin_net] {
+      if {[$iterm getInst] ne $core_mux} {
+        lappend loads $iterm
+      }
+    }
+    insert_ahead $loads $port_buffer_cell ${port}_port $x $y
   }
 }
 
@@ -79,6 +87,7 @@ puts "Clock gates moved to their registers: $moved"
 
 global_connect
 detailed_placement
+[$block findInst scan_clk_port] setPlacementStatus FIRM
 dict for {clock name} $clock_roots {
   [$block findInst $name] setPlacementStatus FIRM
   [$block findInst ${clock}_root] setPlacementStatus FIRM
@@ -323,6 +332,75 @@ foreach {clock name old_net} $moves {
 }
 puts "Late leaves moved to an earlier buffer: [expr {$trimmed - $undone}] ($undone taken back)"
 
+# The tree builder hangs a clock's ungated registers on a register tree of
+# their own, attached at leaves of the tree that feeds the clock gates. In
+# run route5 they came 0.13 ns after the gated registers on average
+# (core_clk at global route, 2.532 against 2.405 ns) and held the latest
+# register. Where they trail by more than half a buffer level, each
+# attachment moves one level up.
+proc gated_means {clock} {
+  global gate_cell
+  set block [ord::get_db_block]
+  set sums {0.0 0 0.0 0}
+  dict for {pin ns} [dict get [register_latencies slow] $clock] {
+    set inst [sta::sta_to_db_inst [[sta::find_pin $pin] instance]]
+    set net [[$inst findITerm CLK] getNet]
+    set gated 0
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set source [[$net getFirstOutput] getInst]
+      set master [[$source getMaster] getName]
+      if {$master eq $gate_cell} {
+        set gated 1
+      }
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    set index [expr {$gated ? 0 : 2}]
+    lset sums $index [expr {[lindex $sums $index] + $ns}]
+    lset sums [expr {$index + 1}] [expr {[lindex $sums [expr {$index + 1}]] + 1}]
+  }
+  lassign $sums gated_sum gated_count free_sum free_count
+  if {!$gated_count || !$free_count} {
+    return {}
+  }
+  return [list [expr {$gated_sum / $gated_count}] [expr {$free_sum / $free_count}]]
+}
+
+set lifted 0
+foreach clock {core_clk net_clk ref_clk} {
+  estimate_parasitics -placement
+  set means [gated_means $clock]
+  if {![llength $means]} {
+    continue
+  }
+  lassign $means gated_mean free_mean
+  puts [format "%s: gated registers %.3f ns, ungated %.3f ns on average" $clock $gated_mean $free_mean]
+  if {$free_mean - $gated_mean < $level_step / 2} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *${clock}_root_regs $name]} {
+      continue
+    }
+    set parent [buffer_driver [$inst findITerm A]]
+    if {$parent eq "" || [string match *_regs [[$parent getInst] getName]]} {
+      continue
+    }
+    set grandparent [buffer_driver [[$parent getInst] findITerm A]]
+    if {$grandparent eq "" || [llength [input_iterms [$grandparent getNet]]] >= $cts_max_fanout} {
+      continue
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [$grandparent getNet]
+    incr lifted
+  }
+}
+puts "Register tree attachments moved one level up: $lifted"
+
 # ----------------------------------------------------------------------------
 # Macro branch
 # ----------------------------------------------------------------------------
@@ -415,9 +493,16 @@ detailed_placement
 # branch of their own, whose delay later balances the trees in shift, where
 # functional paths between them are timed on scan_clk. The tree builder's
 # wire repair buffers the long scan_clk net first, and those buffers go.
-set scan_net [[$block findBTerm scan_clk] getNet]
-puts "Buffers taken off scan_clk: [strip_buffers $scan_net]"
-set scan_origin [dict get $port_points scan_clk]
+set scan_origin [[$block findInst scan_clk_port] getLocation]
+set port_net [[$block findBTerm scan_clk] getNet]
+puts "Buffers taken off scan_clk: [strip_buffers $port_net]"
+set loads {}
+foreach iterm [input_iterms $port_net] {
+  if {[$iterm getInst] ne $core_mux} {
+    lappend loads $iterm
+  }
+}
+set scan_net [[output_iterm [insert_ahead $loads $port_buffer_cell scan_clk_port {*}$scan_origin]] getNet]
 foreach iterm [input_iterms $scan_net] {
   set clock [dict get [lreverse $clock_roots] [[$iterm getInst] getName]]
   if {$clock ne "core_clk"} {
