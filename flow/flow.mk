@@ -103,6 +103,13 @@ $(FLOW_OUT)/reports/placed.png: $(FLOW_OUT)/5_place.odb flow/scripts/image.py
 	klayout -zz -rd layout=$(FLOW_OUT)/5_place.def -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=900 \
 	  -r flow/scripts/image.py
 
+.PHONY: image-final
+image-final: $(FLOW_OUT)/reports/final.png
+
+$(FLOW_OUT)/reports/final.png: $(FLOW_OUT)/9_final.odb flow/scripts/image.py
+	klayout -zz -rd layout=$(FLOW_OUT)/9_final.def -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=900 \
+	  -r flow/scripts/image.py
+
 # ----------------------------------------------------------------------------
 # Static IR drop of the placed grid
 # ----------------------------------------------------------------------------
@@ -138,12 +145,18 @@ $(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
 	ROUTE_STEP=detailed $(call TIMED,8_route) $(OPENROAD) -log $(FLOW_OUT)/logs/8_route.log flow/scripts/route.tcl
 
 # Repair on extracted parasitics. Extraction runs in a session of its own,
-# since it reorders wires that the router then cannot read. The stage is
-# kept out of the chain to the final database: in run route3 its detailed
-# route left 198 nets open, most of them clock trunks.
+# since it reorders wires that the router then cannot read. The repair
+# session ends with a trial route that names the held nets in the way, and
+# the route session releases them and routes only the touched nets. It
+# stops on a changed held net, a router marker on a rerouted net, an
+# antenna or an open net in its own extraction. It still stopped in run
+# eco1, so the final database is built without it.
 $(FLOW_OUT)/8_eco.odb: $(STAMPS)/8_eco
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(FLOW_OUT)/logs/8_route_extract.log flow/scripts/extract.tcl
-	ECO_FROM=8_route ECO_STAGE=8_eco $(call TIMED,8_eco) $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco.log flow/scripts/eco.tcl
+	ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=repair $(call TIMED,8_eco_repair) \
+	  $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco_repair.log flow/scripts/eco.tcl
+	ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=route $(call TIMED,8_eco) \
+	  $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco.log flow/scripts/eco.tcl
 
 $(FLOW_OUT)/9_final.odb: $(STAMPS)/9_final
 	$(call TIMED,9_final) $(OPENROAD) -log $(FLOW_OUT)/logs/9_final.log flow/scripts/final.tcl
@@ -265,3 +278,18 @@ SCAN_NETLIST ?=
 .PHONY: check-scan
 check-scan:
 	python3 flow/scripts/scan_shift.py $(SCAN_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Size breakdown
+# ----------------------------------------------------------------------------
+# Cells by unit from a synthesis that keeps the hierarchy, then by stage
+# from the databases in FLOW_OUT. An empty SIZE_FINAL stops at placement.
+SIZE_OUT   ?= $(FLOW_OUT)/size
+SIZE_FINAL ?= 9_final
+
+.PHONY: size-report
+size-report:
+	@mkdir -p $(SIZE_OUT)
+	SIZE_STEP=units SIZE_OUT=$(SIZE_OUT) $(YOSYS) -l $(SIZE_OUT)/units.log -c flow/scripts/size_report.tcl
+	SIZE_STEP=layout SIZE_OUT=$(SIZE_OUT) SIZE_FINAL=$(SIZE_FINAL) \
+	  $(OPENROAD) -log $(SIZE_OUT)/layout.log flow/scripts/size_report.tcl

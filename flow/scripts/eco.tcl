@@ -1,13 +1,24 @@
 # ============================================================================
-# eco.tcl : repair on extracted parasitics and incremental routing
+# eco.tcl : repair on extracted parasitics, touched nets rerouted
 # ============================================================================
 
 source flow/scripts/load.tcl
 source flow/scripts/clock_tree.tcl
 set from $::env(ECO_FROM)
 set stage $::env(ECO_STAGE)
+set step $::env(ECO_STEP)
+
+# The router's result depends on its thread count, so the stage pins it to
+# the count of its recorded run
+set eco_threads 4
+set_thread_count $eco_threads
+
 read_kit
-read_db $out/$from.odb
+if {$step eq "repair"} {
+  read_db $out/$from.odb
+} else {
+  read_db $out/${stage}_repair.odb
+}
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
@@ -30,156 +41,484 @@ set ::clock_tree_built 1
 read_sdc $out/$from.sdc
 set_propagated_clock [all_clocks]
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_before_electrical.txt
-report_clock_slack $out/reports/${stage}_before_slack.txt slow
-report_clock_slack $out/reports/${stage}_before_slack_fast.txt fast
+# ----------------------------------------------------------------------------
+# Measures
+# ----------------------------------------------------------------------------
+proc worst_slack_at {check corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc timing_summary {} {
+  global corners
+  set fields [list slew [sta::max_slew_violation_count] \
+                   cap [sta::max_capacitance_violation_count] \
+                   fanout [sta::max_fanout_violation_count]]
+  foreach corner $corners {
+    lappend fields setup_$corner [format %.3f [worst_slack_at max $corner]] \
+                   hold_$corner [format %.3f [worst_slack_at min $corner]]
+  }
+  return $fields
+}
+
+proc log_summary {label fields} {
+  global eco_log
+  set line [format "%-14s" $label]
+  dict for {key value} $fields {
+    append line " $key=$value"
+  }
+  puts "ECO: $line"
+  puts $eco_log $line
+  flush $eco_log
+}
+
+# Each net's wire as its opcode stream, and each net's pins with their
+# cells' masters and places. A net whose pins differ from the snapshot is
+# rerouted, and a net whose wire differs was rerouted.
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set signature {}
+    set count [$wire count]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend signature [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] $signature
+  }
+  return $signatures
+}
+
+proc pin_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc differing {before after} {
+  set names {}
+  dict for {name value} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $value} {
+      lappend names $name
+    }
+  }
+  dict for {name value} $before {
+    if {![dict exists $after $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Nets of a SPEF whose pins its resistors do not join, and routed nets
+# that it leaves out. Names are compared without escapes, which the SPEF
+# writer adds ahead of dots.
+proc spef_opens {file} {
+  set handle [open $file]
+  set names [dict create]
+  set found [dict create]
+  set opens {}
+  set section ""
+  while {[gets $handle line] >= 0} {
+    switch -glob -- $line {
+      "\\*D_NET *" {
+        set net [lindex [split $line " "] 1]
+        set pins {}
+        set parent [dict create]
+        set section ""
+      }
+      "\\*CONN" - "\\*CAP" - "\\*RES" {
+        set section $line
+      }
+      "\\*END" {
+        set name [dict get $names $net]
+        dict set found $name 1
+        set roots {}
+        foreach pin $pins {
+          while {[dict exists $parent $pin]} {
+            set pin [dict get $parent $pin]
+          }
+          lappend roots $pin
+        }
+        if {[llength [lsort -unique $roots]] > 1} {
+          lappend opens $name
+        }
+        set section ""
+      }
+      "\\*NAME_MAP" {
+        set section map
+      }
+      default {
+        set fields [split $line " "]
+        if {$section eq "map"} {
+          if {[llength $fields] == 2} {
+            dict set names [lindex $fields 0] [string map {\\ {}} [lindex $fields 1]]
+          }
+        } elseif {$section eq "*CONN"} {
+          if {[llength $fields] >= 3} {
+            lappend pins [lindex $fields 1]
+          }
+        } elseif {$section eq "*RES"} {
+          if {[llength $fields] >= 4} {
+            lassign $fields index first second
+            while {[dict exists $parent $first]} {
+              set first [dict get $parent $first]
+            }
+            while {[dict exists $parent $second]} {
+              set second [dict get $parent $second]
+            }
+            if {$first ne $second} {
+              dict set parent $first $second
+            }
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $found [string map {\\ {}} [$net getName]]]} {
+      lappend opens [$net getName]
+    }
+  }
+  return $opens
+}
 
 # ----------------------------------------------------------------------------
-# Repair
+# Placement of changed cells
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked around the legalizer, so only new and resized
+# cells can move
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] \
+                                       {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc place_changed {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $locked {
+    if {[lrange [dict get $before [$inst getName]] 2 3] ne [$inst getLocation]} {
+      error "locked cell [$inst getName] moved in legalization"
+    }
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# New and resized cells must not use a master that the stage bars
+proc check_dont_use {names masters} {
+  set block [ord::get_db_block]
+  set barred {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in $masters} {
+      lappend barred "$name [[$inst getMaster] getName]"
+    }
+  }
+  if {[llength $barred]} {
+    error "ECO cells of barred masters: [join $barred {, }]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing of touched nets
+# ----------------------------------------------------------------------------
+# A router session that reads the routed layout from disk finds spacing
+# markers inside single clock nets of the double-width rule, which the
+# routing session did not report. It rips those nets up piece by piece and
+# leaves them open (runs route3 and eco1). Guides of every net that is not
+# to be routed are therefore taken off for the detailed route and put back
+# afterwards, and the router keeps the wires of nets without guides.
+proc take_guides {keep} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $keep [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend held [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  return $held
+}
+
+proc give_guides {held} {
+  foreach entry $held {
+    lassign $entry net layer via_layer box congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
+# Router markers as {type sources layer}
+proc read_markers {file} {
+  if {![file exists $file]} {
+    error "no marker report from the detailed router: $file"
+  }
+  set handle [open $file]
+  set markers {}
+  set type ""
+  set sources {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> found]} {
+      set sources [string trim $found]
+    } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+      lappend markers [list $type $sources $layer]
+    } elseif {[string trim $line] ne ""} {
+      close $handle
+      error "unread line in $file: $line"
+    }
+  }
+  close $handle
+  return $markers
+}
+
+# Markers that name a routed net or a changed cell belong to the ECO. The
+# rest lie between held wires.
+proc eco_markers {markers routed cells} {
+  set found {}
+  foreach marker $markers {
+    foreach source [split [lindex $marker 1] " "] {
+      if {([string match net:* $source] && [dict exists $routed [string range $source 4 end]]) ||
+          ([string match inst:* $source] && [dict exists $cells [string range $source 5 end]])} {
+        lappend found $marker
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc route_nets {names iterations} {
+  global drt_args
+  set held [take_guides [name_set $names]]
+  puts "ECO: [llength $held] guides held off, [llength $names] nets to route"
+  detailed_route {*}$drt_args -droute_end_iter $iterations
+  give_guides $held
+}
+
+# Held signal nets named in a marker with a routed net or an ECO cell.
+# Clock nets are never released.
+proc blocking_nets {markers routed cells} {
+  set block [ord::get_db_block]
+  set blockers {}
+  foreach marker [eco_markers $markers $routed $cells] {
+    foreach source [split [lindex $marker 1] " "] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $routed $name] || [$net getSigType] in {POWER GROUND CLOCK} ||
+          [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      lappend blockers $name
+    }
+  }
+  return [lsort -unique $blockers]
+}
+
+proc name_set {names} {
+  set found [dict create]
+  foreach name $names {
+    dict set found $name 1
+  }
+  return $found
+}
+
+proc write_list {file names} {
+  set handle [open $file w]
+  puts $handle [join $names \n]
+  close $handle
+}
+
+proc read_list {file} {
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+
+set drt_args [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
+  -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Settings
 # ----------------------------------------------------------------------------
 # Margins over the limits, for the change from this extraction to sign-off's
 set eco_slew_margin 20
 set eco_cap_margin  20
 set eco_hold_margin 0.03
-set eco_dont_use    {sg13g2_buf_1}
-
-# Only new and resized cells may move: the rest is locked around the
-# legalizer. Nets on a new or resized cell lose their wires and are routed
-# again.
-proc snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
-  return $cells
-}
-
-proc settle {before} {
-  set block [ord::get_db_block]
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend moved $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED" && \
-        [lindex [dict get $before $name] 1] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set touched [dict create]
-  foreach name $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [llength $moved] cells placed, [dict size $touched] nets to route"
-  return $moved
-}
-
-# Signal nets with more loads than the fanout limit, antenna diodes counted
-proc over_fanout {} {
-  global cts_max_fanout
-  set over {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
-    if {$loads > $cts_max_fanout} {
-      lappend over [$net getName]
-    }
-  }
-  return $over
-}
-
-set_thread_count $route_threads
-set drt_args [list -output_drc $out/reports/${stage}_drc.rpt -output_maze $out/logs/${stage}_maze.log \
-  -droute_end_iter $drt_end_iteration -verbose 1 -drc_report_iter_step 10]
-
-proc route_and_mend {} {
-  global drt_args antenna_rounds antenna_cell antenna_iterations antenna_margin
-  detailed_route {*}$drt_args
-  for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![check_antennas]} {
-      break
-    }
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-    detailed_route {*}$drt_args
-  }
-}
-
+# A route of two iterations finds the held nets that block the new wiring.
+# They are released in a new session, because a second detailed_route in
+# one session still holds the wires that the first one read (run eco1).
+set eco_probe_iterations 1
+set eco_route_iterations 8
 # The weakest buffer left 0.32 pF on a routed ECO net in the first trial
+set eco_dont_use    {sg13g2_buf_1}
 set_dont_use [concat $dont_use $eco_dont_use]
 
-set before [snapshot]
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
-  -allow_setup_violations
-set eco_cells [settle $before]
-write_new_cells $out/reports/${stage}_cells.txt $eco_cells
-global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+if {$step eq "repair"} {
+  # --------------------------------------------------------------------------
+  # Repair and trial route
+  # --------------------------------------------------------------------------
+  set eco_log [open $out/reports/${stage}_steps.txt w]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_before_electrical.txt
+  report_clock_slack $out/reports/${stage}_before_slack.txt slow
+  report_clock_slack $out/reports/${stage}_before_slack_fast.txt fast
+  log_summary before [timing_summary]
 
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ----------------------------------------------------------------------------
-route_and_mend
-
-# Diodes on a rerouted net can take it past the fanout limit (four on one
-# net of eight loads in the first trial), and new wires can cost hold. One
-# more repair follows in this session, since a new session's router
-# misreads some of the wires. Rerouted nets keep their old parasitics here.
-set over [over_fanout]
-set hold [worst_slack -min]
-puts "After the first pass: [llength $over] nets over the fanout limit, worst hold [format %.3f $hold] ns"
-if {[llength $over] || $hold < 0.0} {
-  set before [snapshot]
+  set cells [cell_snapshot]
+  set pins [pin_signatures]
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
     -allow_setup_violations
-  settle $before
-  global_route -end_incremental
-  route_and_mend
-}
-check_antennas -report_file $out/reports/${stage}_antennas.txt
-if {![design_is_routed]} {
-  error "$stage has unrouted nets"
-}
-set over [over_fanout]
-if {[llength $over]} {
-  puts "Nets still over the fanout limit: $over"
-}
-save_stage $stage $from
+  set changed [place_changed $cells]
+  check_dont_use $changed $eco_dont_use
+  set touched [differing $pins [pin_signatures]]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+  write_new_cells $out/reports/${stage}_cells.txt $changed
+  write_list $out/reports/${stage}_touched.txt $touched
+  write_db $out/${stage}_repair.odb
 
-# ----------------------------------------------------------------------------
-# Reports after the ECO
-# ----------------------------------------------------------------------------
-# Extraction reorders wires, so it follows the checkpoint
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/${stage}_check.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/${stage}_check.spef
+  route_nets $touched $eco_probe_iterations
+  set markers [read_markers $out/reports/${stage}_drc.rpt]
+  set own [eco_markers $markers [name_set $touched] [name_set $changed]]
+  set blockers [blocking_nets $markers [name_set $touched] [name_set $changed]]
+  write_list $out/reports/${stage}_blockers.txt $blockers
+  file rename -force $out/reports/${stage}_drc.rpt $out/reports/${stage}_trial_drc.rpt
+  log_summary repair [list placed [llength $changed] touched [llength $touched] \
+    trial_markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
+    blockers [llength $blockers]]
+  close $eco_log
+} else {
+  # --------------------------------------------------------------------------
+  # Route of touched and blocking nets
+  # --------------------------------------------------------------------------
+  set eco_log [open $out/reports/${stage}_steps.txt a]
+  set changed [lmap line [read_list $out/reports/${stage}_cells.txt] {lindex $line 0}]
+  set touched [read_list $out/reports/${stage}_touched.txt]
+  set blockers {}
+  if {[file size $out/reports/${stage}_blockers.txt] > 1} {
+    set blockers [read_list $out/reports/${stage}_blockers.txt]
+  }
+  set wires [wire_signatures]
+  foreach name $blockers {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set routed [concat $touched $blockers]
+  route_nets $routed $eco_route_iterations
+
+  # Nets outside the routed set must keep their wires exactly
+  set routed_set [name_set $routed]
+  set moved [differing $wires [wire_signatures]]
+  set stray {}
+  foreach name $moved {
+    if {![dict exists $routed_set $name]} {
+      lappend stray $name
+    }
+  }
+  set markers [read_markers $out/reports/${stage}_drc.rpt]
+  set own [eco_markers $markers $routed_set [name_set $changed]]
+  set antennas [check_antennas -report_file $out/reports/${stage}_antennas.txt]
+  set routed_ok [design_is_routed -verbose]
+  write_list $out/reports/${stage}_rerouted.txt $routed
+  save_stage $stage $from
+
+  # --------------------------------------------------------------------------
+  # Reports after the ECO
+  # --------------------------------------------------------------------------
+  # Extraction reorders wires, so it follows the checkpoint
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/${stage}_check.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/${stage}_check.spef
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
+  report_clock_slack $out/reports/${stage}_slack.txt slow
+  report_clock_slack $out/reports/${stage}_slack_fast.txt fast
+  set opens [spef_opens $out/${stage}_check.spef]
+  log_summary after [concat [list rerouted [llength $routed] rewired [llength $moved] stray [llength $stray] \
+    markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
+    antennas $antennas opens [llength $opens]] [timing_summary]]
+  close $eco_log
+
+  set failures {}
+  if {[llength $stray]} {
+    lappend failures "[llength $stray] held nets changed ([lrange $stray 0 9])"
+  }
+  if {[llength $own]} {
+    lappend failures "[llength $own] router markers on rerouted nets"
+  }
+  if {$antennas} {
+    lappend failures "$antennas antenna nets"
+  }
+  if {!$routed_ok} {
+    lappend failures "unrouted nets"
+  }
+  if {[llength $opens]} {
+    lappend failures "[llength $opens] nets open in extraction ([lrange $opens 0 9])"
+  }
+  if {[llength $failures]} {
+    error "$stage: [join $failures {, }]"
+  }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
-report_clock_slack $out/reports/${stage}_slack.txt slow
-report_clock_slack $out/reports/${stage}_slack_fast.txt fast

@@ -37,7 +37,8 @@ canvas = picture.create_cell("placed")
 layers = {name: picture.layer(number, 0) for number, name in enumerate(("die", "cell", "macro", "pin"), 1)}
 canvas.shapes(layers["die"]).insert(db.Box(*die))
 for master, x, y, orient in placed:
-    if master not in sizes:
+    # Fill cells would cover the routed core
+    if master not in sizes or master.startswith("sg13g2_fill"):
         continue
     width_um, height_um = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
