@@ -165,7 +165,7 @@ of the sub-channel interleaving plan.
        frame's start, and zero where it was absent or shorter. Rings keep
        d(k) + 1 frames, and the last 16 organisations and a CU owner map are
        kept in spare macro words.
-     - Planned. test=move, a directed bench run in which sub-channels move,
+     - test=reconfig +next=move, case move, in which sub-channels move,
        grow, shrink, appear and disappear, every CIF against the model.
    * - 21
      - A packet delivered twice takes a second slot, and both copies fall
@@ -211,8 +211,9 @@ of the sub-channel interleaving plan.
      - A release time that passes while the interleaver clears its owner map
        waits with no read pending, so RELEASE_LATENCY exceeds 5.
      - Minor
-     - The release waits for the encoder alone. The encoder holds its table
-       pass until the interleaver's busy is low.
+     - The release waits for the encoder alone. The encoder now holds its
+       table pass and the FIC while the interleaver is busy (table_hold), so
+       the release is not delayed.
      - A bench run with a release time in the interleaver's last step, and
        the release latency figure in every run.
    * - 27

@@ -403,9 +403,18 @@ STREAM_ERROR.
 The CIF holds 864 CUs of 64 bits. Sub-channel data start at bit SAD x 64.
 Bits that no sub-channel covers are zero.
 
-Time interleaving delays CIF bit i by d(i mod 16) frames, where d(k) is k
-with its four bits reversed (0, 8, 4, 12, 2, 10, 6, 14, 1, 9, 5, 13, 3, 11, 7,
-15). Bits of frames before the last core reset read as zero. The FIC is not
+Time interleaving is applied to each sub-channel on its own. A sub-channel
+is identified by its SubChId, and its start S and size Z in CUs are those of
+the table that codes the frame. Take CIF bit p of frame R inside sub-channel
+s with start S_R, its class k = p mod 16 and its offset o = p - 64 S_R. The
+delay d(k) is k with its four bits reversed (0, 8, 4, 12, 2, 10, 6, 14, 1, 9,
+5, 13, 3, 11, 7, 15). If s has start S' and size Z' in the table of frame
+R - d(k) and o is below 64 Z', bit p is bit 64 S' + o of the coded CIF of
+frame R - d(k). Otherwise bit p is zero. Bits that no sub-channel of frame R
+covers are zero. A sub-channel that keeps its start and size is therefore
+delayed bit by bit as by CIF position. Frames before the last core reset,
+muted frames, streams that are not coded and the other open cases are
+settled in the Vigor-MFE specification, section 2. The FIC is not
 interleaved.
 
 A muted frame has three FIBs each made of 0xFF, 29 zero bytes and its CRC,

@@ -35,8 +35,8 @@ step function   make --no-print-directory signoff-function
 # Four-state reset check
 step xcheck     make --no-print-directory xcheck
 
-# Induction proof that mutant survivor 110 changes no state
-step proof      make --no-print-directory proof-scan-slot
+# Induction proofs that mutant survivors 110 and 96 change no output
+step proofs     make --no-print-directory proofs
 
 # Flow through global placement, its own checks, and the early sign-off run
 step place      make --no-print-directory ci-place

@@ -35,9 +35,14 @@ xcheck:
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
-.PHONY: proof-scan-slot
+.PHONY: proofs proof-scan-slot proof-encoder-muted
+proofs: proof-scan-slot proof-encoder-muted
+
 proof-scan-slot:
 	tests/proofs/scan_slot_idle.sh
+
+proof-encoder-muted:
+	tests/proofs/encoder_muted_idle.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off command

@@ -559,17 +559,39 @@ def move():
     # first that does not. Meta word 14 is the frame of the change. Frames go
     # out 125 us apart at real clock periods with no erasures, so the run
     # stays short.
+    #
+    # Frame 32 carries 64 sub-channels of 4 CUs. SubChId 6 returns there after
+    # 17 frames away, and SubChId 63 ends at CU 863. Frame 33 has no stream and
+    # falls due while frame 32 is still coded, so the encoder starts it at
+    # once and must hold its table pass until the interleaver has finished
+    # frame 32. From frame 34 on a third layout takes the bits of both: 63
+    # grows downwards to end at CU 863 again, and 6, 1, 40 and 2 move and
+    # grow. Frame 34 is sent three spacings after frame 33.
     case = Case("move", 16, time_set=5000, net_delay=MS // 2, first_send=MS // 8, spacing=MS // 8, speedup=1,
                 lead=MS // 2, margin=MS // 4, first_count=2500, pseq=30000)
     change = 15
-    frames = change + 17
+    wide = change + 17
+    frames = wide + 17
     case.specific = [change, 0]
+    case.waits = {wide + 2: 2 * case.spacing}
     before = ((1, 0, "A", 3, 192), (2, 48, "A", 2, 96), (3, 200, "B", 1, 96), (4, 300, "A", 1, 48),
               (6, 500, "A", 4, 48), (7, 700, "A", 3, 48))
     after = ((5, 0, "A", 4, 96), (2, 48, "A", 2, 144), (1, 100, "A", 3, 192), (3, 190, "B", 4, 96),
              (4, 332, "A", 1, 48), (7, 705, "A", 2, 72))
+    full = tuple((scid, 860 if scid == 63 else 13 * scid + 5, "A", 4, 24) for scid in range(64))
+    last = ((6, 0, "A", 2, 48), (1, 20, "A", 3, 192), (40, 300, "B", 1, 96), (2, 400, "A", 1, 48),
+            (63, 840, "A", 3, 96))
     for number in range(frames):
-        layout = before if number < change else after
+        if number < change:
+            layout = before
+        elif number < wide:
+            layout = after
+        elif number == wide:
+            layout = full
+        elif number == wide + 1:
+            layout = ()
+        else:
+            layout = last
         streams = [stream(scid, sad, eep(option, level), length, case.random)
                    for scid, sad, option, level, length in layout]
         af = case.af(case.frame(number, streams))

@@ -22,4 +22,5 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNC
   tests/unit/vigor_ti_subchannel_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 "$out/obj/Vvigor_ti_subchannel_tb" | tee "$out/run.log"
-[ "$(tail -1 "$out/run.log")" = "BENCH PASS" ]
+# Verilator prints its own line after the bench's verdict
+grep -q "^BENCH PASS" "$out/run.log" && ! grep -q "^BENCH FAIL" "$out/run.log"

@@ -5,11 +5,12 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out="${BUILD_DIR:-build/enc}/vigor_time_interleaver_tb"
+out="${BUILD_DIR:-build/unit}/vigor_time_interleaver_tb"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
+rtl="${TI_RTL:-rtl}"
 mkdir -p "$out"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module vigor_time_interleaver_tb -Mdir "$out/obj" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
@@ -17,8 +18,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   rtl/vigor_clock_gate.sv \
   rtl/vigor_sram_2048x64.sv \
-  rtl/vigor_time_interleaver.sv \
+  "$rtl/vigor_time_interleaver.sv" \
   rtl/vigor_cif_tx.sv \
   tests/unit/vigor_time_interleaver_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-"$out/obj/Vvigor_time_interleaver_tb"
+"$out/obj/Vvigor_time_interleaver_tb" +verilator+quiet | tee "$out/run.log"
+grep -qx "BENCH PASS" "$out/run.log" && ! grep -q "BENCH FAIL\|%Error" "$out/run.log"
