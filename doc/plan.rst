@@ -18,10 +18,12 @@ modulator. Every transmitter of the network does the same with the same
 frames, so all of them send the same CIF at the same time.
 
 The block is one flat level, ``vigor_mfe``, in IHP SG13G2 at 86.016 MHz
-(core_clk, 11.625 ns), with nine single-port SRAM macros and about 32,000
-placed cells. The ports, packet formats, registers and the outcome of every
-conflict are given in the interface document. The ports and buses of each
-unit are in the units document.
+(core_clk, 11.625 ns), with nine single-port SRAM macros and about 67,000
+placed standard cells. The implementation specification (Scope) gave about
+32,000 placed cells as an estimate. Section 7 breaks the placed count of the
+current RTL down by unit and flow stage. The ports, packet formats,
+registers and the outcome of every conflict are given in the interface
+document. The ports and buses of each unit are in the units document.
 
 The units are listed in data flow order in the next table.
 
@@ -340,12 +342,80 @@ about 35 um.
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and leaves the outline as it is.
 
+The placement of run route5 (commit 061aaa5, LANES = 2) holds 66,850
+standard cells of 1,330,057 um2, about twice the 32,000 placed cells that
+the implementation specification estimated. The next table breaks the
+count down. The unit rows come from a synthesis of the same RTL with the
+flow's cells, period and mapping script, but with the hierarchy kept. They
+count logic and plain flops. Tie cells and clock gates have rows of their
+own. The flat netlist that the flow places holds 5,224 cells fewer, because
+constants and unused outputs are optimized across unit boundaries, so the
+unit rows are estimates of each unit's share. The other rows are counted in
+the databases of run route5. A scan flop takes the place of a plain flop,
+so scan adds area only. The clock tree and repair rows come from the routed
+database (8_route), because the final stage of run route5 stopped on one
+antenna net and left no database. The final stage adds only fill cells to
+the routed database. The table is written by ``make size-report``.
+
+.. table:: Standard cells by unit and stage
+
+   ================== ====================================== ======== ===========
+   Stage              Item                                      Cells  Area (um2)
+   ================== ====================================== ======== ===========
+   unit synthesis     u_rs_decoder                             10,243     173,493
+   unit synthesis     u_time_interleaver                        8,790     171,811
+   unit synthesis     u_encoder                                 6,490     169,576
+   unit synthesis     u_frag_store                              8,056     116,789
+   unit synthesis     u_tag_decoder                             4,935      67,684
+   unit synthesis     u_edi_fifo                                3,946      63,954
+   unit synthesis     u_config                                  4,090      62,493
+   unit synthesis     u_release                                 4,217      57,627
+   unit synthesis     u_edi_rx                                  3,084      48,122
+   unit synthesis     u_release_buffer                          1,289      44,823
+   unit synthesis     u_local_time                              1,293      23,121
+   unit synthesis     u_config_fifo                             1,324      21,849
+   unit synthesis     u_reply_fifo                              1,122      18,643
+   unit synthesis     u_reply_tx                                  828      13,343
+   unit synthesis     u_cif_tx                                    384       6,300
+   unit synthesis     top level and small instances                18         425
+   flat synthesis     boundary optimization                    -5,224     -36,783
+   5_place            scan flops over plain flops                   0     200,756
+   5_place            clock gates (sg13g2_slgcp_1)                313       9,654
+   5_place            tie cells, shared                         1,048       7,606
+   5_place            port, fanout and repair buffers          10,604      88,521
+   5_place            resized or removed in repair                  0         250
+   5_place total      standard cells                           66,850   1,330,057
+   8_route            clock tree cells                          3,116     140,977
+   8_route            setup, hold and slew repair cells         2,077      33,447
+   8_route            antenna diodes                              221       1,203
+   8_route            resized or removed after placement           -8         971
+   8_route total      standard cells                           72,256   1,506,654
+   ================== ====================================== ======== ===========
+
+Flops take most of the area. The 12,294 scan flops of run route5 cover
+847,637 um2, 64% of the placed cell area. Placement adds 10,604 buffers.
+Its repair found 1,152 nets over the Liberty fanout limit of eight, and
+9,197 of the buffers carry the names it gives to fanout repair. Synthesis
+places a tie cell at every constant pin (5,585 in run route5), and sharing
+them by tile leaves 1,048.
+
 The macros stand in two rows along the north and south edges with their
 pins facing a central channel, and data flows from west to east along it.
 RB0, RB1, TI0 and TI1 are in the north row (orientation R0, pins south),
 and RB2, TI2 and TI3 in the south row (MX, pins north). FS0 and FS1 face
-each other at the west end of the channel, next to the net_clk logic. Halos
-are 40 um.
+each other in the channel, 800 um east of the core's west edge, so that
+the west end of the channel holds the net domain. Halos are 40 um.
+
+The net domain is every register and clock gate below the net_clk root mux
+(u_edi_rx, the write side and storage of the EDI and configuration FIFOs,
+the read side of the reply FIFO, u_reply_tx and the net reset synchronizer)
+with the logic of their fan-in cones, about 7,000 cells. Its FIFO storage
+is read on core_clk, and left free the placer put it beside its readers,
+up to 1.7 mm from the net_clk pin (run route4). It is therefore fenced for
+global placement in a region of 600 x 700 um beside the west pins (core
+coordinates 0 to 600 um by 1,215 to 1,914 um), which also keeps core_clk
+registers out of the pocket between the pins and RB0. The fence is removed
+before legalization, so that buffers added later may stand anywhere.
 
 EDI, the return stream, net_clk and net_rst_n are on the west edge within
 the channel's height. The CIF port is on the east edge within the channel.
@@ -401,30 +471,35 @@ ref_clk.
 
 .. table:: Bench runs
 
-   ================== ============================================================
-   Run                Content
-   ================== ============================================================
-   test=workload      18 protected frames with 48 erasures in every codeword,
-                      every CIF checked, the decoder and latency figures printed
-   test=reconfig      A sub-channel changes protection and size across queued
-                      frames
-   test=mute          A missing frame is muted and 16 CIFs after it checked, then
-                      NET_DELAY is raised by 1 ms with frames queued
-   test=errors        Header CRC, AF CRC, 49 erasures, late and far frames, a
-                      duplicated packet, unknown packets, streams not coded
-   test=fragments     FEC off with a short last fragment, RSk below 207, a
-                      damaged duplicate, the final fragment first, Addr fields,
-                      a bare AF packet
-   test=config        Every register, bad requests, counter clears, reply order
-   test=stall         Local time invalid and then set behind data, and a
-                      cif_ready stall longer than a frame
-   test=reset_core    Core reset alone in mid-traffic, at 1 us
-   test=reset_net     Net reset alone mid-fragment and mid-reply, at 1 us
-   test=reset_ref     Ref reset alone, at 1 us
-   test=reset_all     All resets together from a random state
-   test=reset_sweep   Net and core resets at every cycle offset of a request and
-                      its reply, and a ref reset at every offset after TIME_SET
-   ================== ============================================================
+   ========================== ============================================================
+   Run                        Content
+   ========================== ============================================================
+   test=workload              18 protected frames with 48 erasures in every codeword,
+                              every CIF checked, the decoder and latency figures printed
+   test=reconfig +next=move   A sub-channel changes protection and size across queued
+                              frames. Then, after a reset of all domains, case move:
+                              sub-channels move, grow, shrink, appear and disappear, a
+                              frame of 64 sub-channels, a SubChId that returns, a
+                              sub-channel that ends at CU 863, and a frame with no
+                              stream that waits on the interleaver's busy, every CIF
+                              checked
+   test=mute                  A missing frame is muted and 16 CIFs after it checked, then
+                              NET_DELAY is raised by 1 ms with frames queued
+   test=errors                Header CRC, AF CRC, 49 erasures, late and far frames, a
+                              duplicated packet, unknown packets, streams not coded
+   test=fragments             FEC off with a short last fragment, RSk below 207, a
+                              damaged duplicate, the final fragment first, Addr fields,
+                              a bare AF packet
+   test=config                Every register, bad requests, counter clears, reply order
+   test=stall                 Local time invalid and then set behind data, and a
+                              cif_ready stall longer than a frame
+   test=reset_core            Core reset alone in mid-traffic, at 1 us
+   test=reset_net             Net reset alone mid-fragment and mid-reply, at 1 us
+   test=reset_ref             Ref reset alone, at 1 us
+   test=reset_all             All resets together from a random state
+   test=reset_sweep           Net and core resets at every cycle offset of a request and
+                              its reply, and a ref reset at every offset after TIME_SET
+   ========================== ============================================================
 
 The project's own checks cover what the sign-off command does not measure:
 a four-state reset check in Icarus (no control output unknown after reset),
