@@ -54,20 +54,25 @@ signoff-function:
 signoff-early: $(FLOW_OUT)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_place.odb --out $(SIGNOFF_OUT)/early
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/vigor_mfe
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vigor_mfe
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every stage to GDS and the views, the sign-off command, then the project's
-# own checks: clocks and layout, scan shift on the final netlist and the
-# four-state reset check. Every part runs, and any failure fails the target.
+# own checks: clocks and layout, the views read back against the sign-off
+# slack, scan shift on the final netlist and the four-state reset check.
+# Every part runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds views
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	$(MAKE) --no-print-directory check-views || failed=1; \
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW_OUT)/9_final.v || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \

@@ -135,7 +135,9 @@ if {$step eq "global"} {
 
   # Each round of antenna repair needs another detailed route
   for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![check_antennas]} {
+    set violations [check_antennas]
+    puts "Antenna round $round: $violations nets over the ratio"
+    if {!$violations} {
       break
     }
     repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
