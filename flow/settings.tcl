@@ -187,11 +187,16 @@ set trim_limit        0.18
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-set hold_margin       0.05
+# Hold at the fast corner fell by up to 0.16 ns from global route to the
+# extracted layout in run route5 (shift, -0.112 ns), so hold is repaired
+# with 0.15 ns to spare
+set hold_margin       0.15
 set setup_margin      0.0
 # Setup repair can be left out while the RTL is far from timing
 set setup_repair      [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
-set setup_passes      3
+# Three passes left -0.198 ns on the interleaver's table search in run
+# route6, on a chain of sg13g2_buf_1 fanout buffers
+set setup_passes      10
 set setup_tns_percent 100
 set repair_max_util   80
 set repair_slew_margin 60
