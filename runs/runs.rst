@@ -27,6 +27,11 @@ Area is the standard-cell area of the stage's database.
    place-04  551e0b2   clock tree +0.130/+0.095  0               +0.050    n/a       n/a    1.29
    route3    551e0b2   GDS, ECO   -0.306 (all)   -6.812          -0.094    0         0      1.45
    route4    b182995   GDS        -0.250 (all)   -3.493          -0.067    0         0      1.46
+   place-05  3bab3cd+  global rt. +0.03/+0.01    0               +0.051    0         n/a    1.43
+   place-06  3bab3cd+  clock tree +0.00/+0.77    0               +0.050    n/a       n/a    1.40
+   place-07  3bab3cd+  global rt. +0.06/+0.28    0               +0.050    0         n/a    1.42
+   route5    061aaa5   route      -0.429/+0.965  -0.456/0        -0.112    0         0      1.51
+   route6    f4e8b59   global rt. -0.198/+0.111  -0.217/0        +0.028    0         n/a    1.50
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -34,4 +39,8 @@ run. From route1 on, slack is the sign-off command's, with extracted
 parasitics, and hold includes removal in the shift mode. place-04 was
 stopped after the clock tree and gives the tree stage's estimate. route3
 carries uncommitted ECO changes on top of 551e0b2 and its slack is that of
-an open layout (see its record).
+an open layout (see its record). place-05 to place-07 were trials on the
+placement of commit 3bab3cd's RTL with the flow changes that commit 061aaa5
+took in (build folders fp1 to fp3). route5's slack is the flow's own on
+extracted parasitics; its final stage stopped on one antenna net. route6 was
+judged at global route, with the flow's estimate.
