@@ -447,9 +447,54 @@ the slow corner, so the lead may fall to 1.0 ns, and hold repair covers the
 rest on the macro inputs. An offset of 1.25 ns, used up to run route2, left
 the latest core_clk register only 38 ps under the insertion limit.
 
-In shift, delay on the scan_clk branches of the net_clk and ref_clk muxes
-brings each tree's mean latency towards that of core_clk, but never past
-core_clk's latest register.
+8.1 Shift clocking
+------------------
+
+In shift, scan_clk reaches every register through the three root muxes:
+the core_clk mux beside the south pins, the ref_clk mux beside it, and the
+net_clk mux on the west edge. Functional paths between the trees are timed
+on scan_clk in shift, so every register's scan_clk latency must lie in one
+0.6 ns window that ends at or below 2.7 ns at the slow corner.
+
+The scan_clk port drives the core_clk mux directly and one port buffer
+(sg13g2_buf_8). The port buffer feeds one branch buffer (sg13g2_buf_16)
+for each of the net_clk and ref_clk muxes. The branch nets drive tree
+cells only, so they are trunk nets and take the double-width,
+double-spacing rule on Metal4 and Metal5. At the tree stage, delay cells
+(sg13g2_dlygate4sd1_1, with sg13g2_buf_2 for the last step) are placed
+ahead of the net_clk and ref_clk muxes until each tree's mean scan_clk
+latency is within 0.15 ns of the core_clk mean, measured with the
+placement estimate of parasitics. The delay stops earlier if a tree's
+latest register would pass core_clk's latest register. The window is
+therefore set by the core_clk tree, and the other two trees only have to
+fall inside it.
+
+The trees of run release-1.0 at the slow corner are given in the next
+table. The scan_clk arrival at each mux output was measured on the final
+database with its extracted parasitics. The register windows are the
+scan_clk rows of the final tree report of the same run, and the tree
+latency is the register window less the mux arrival.
+
+.. table:: Shift clocking, slow corner, run release-1.0
+
+   ========== ============== ======== ============ ============ ================
+   Tree       scan_clk at    Balance  Tree min     Tree max     scan_clk window
+              mux (ns)       cells    (ns)         (ns)         (ns)
+   ========== ============== ======== ============ ============ ================
+   core_clk   0.356          0        1.767        2.413        2.123 to 2.769
+   net_clk    1.520          3        0.711        0.866        2.231 to 2.386
+   ref_clk    1.498          5        0.963        1.028        2.461 to 2.526
+   ========== ============== ======== ============ ============ ================
+
+The net_clk branch holds three sg13g2_dlygate4sd1_1 cells, and the ref_clk
+branch four of them and one sg13g2_buf_2. Both trees lie inside the
+core_clk window, as the balance intends. The 12,294 registers of run
+release-1.0 span 2.123 to 2.769 ns, which is 0.646 ns wide and ends
+0.069 ns over the cap. Both misses come from the core_clk tree alone,
+whose registers already spread 0.646 ns from the mux. At the tree stage
+of the same run, with the placement estimate, the core_clk tree spread
+0.625 ns and ended at 2.748 ns, so the miss was present before routing and
+cannot be removed by balance on the other two branches.
 
 9 Power
 =======

@@ -105,5 +105,5 @@ reason = "the TIME_SET value is held while the request toggle crosses, and the r
 # Decks
 # ----------------------------------------------------------------------------
 
-# The kit's main rules only. The extra rules run on one core and take over an
-# hour on a die of this size: signoff/vigor_mfe_extra.toml adds them.
+# The kit's main and extra rules, the command's default. The extra rules run
+# on one core and take over an hour on a die of this size.
