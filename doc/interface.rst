@@ -310,7 +310,7 @@ dropped and counted as shown.
    A slot was free when the packet started          FRAME_NO_SLOT
    Local time is valid                              FRAME_INVALID_TIME
    No buffered frame has the same count and time    FRAME_DUPLICATE
-   Release time is later than local time           FRAME_LATE
+   Release time is later than local time            FRAME_LATE
    Release time is at most 192 ms after local time  FRAME_FAR
    ================================================ ====================
 

@@ -65,17 +65,17 @@ place-07 (fp3)
 
 .. table:: Tree stage and global route, slow corner
 
-   ============ =============== =============== =============== ========== ==========
-   Trial        core_clk (ns)   net_clk (ns)    scan_clk (ns)   Setup (ns) Overflow
+   ============ =============== =============== =============== =========== ==========
+   Trial        core_clk (ns)   net_clk (ns)    scan_clk (ns)   Setup (ns)  Overflow
                 min / max       min / max       min / max       core/net
-   ============ =============== =============== =============== ========== ==========
-   route4 tree  2.181 / 2.561   1.260 / 1.770   2.093 / 2.604   n/a        n/a
+   ============ =============== =============== =============== =========== ==========
+   route4 tree  2.181 / 2.561   1.260 / 1.770   2.093 / 2.604   n/a         n/a
    place-05     2.126 / 2.741   1.077 / 1.233   2.164 / 2.779   +0.07/+0.22 n/a
    place-05 GR  2.186 / 2.821   1.103 / 1.257   2.222 / 2.857   +0.03/+0.01 0
    place-06     2.179 / 2.642   1.111 / 1.272   2.217 / 2.680   +0.00/+0.77 n/a
    place-07     1.964 / 2.427   0.957 / 1.118   2.120 / 2.583   +0.00/+0.77 n/a
    place-07 GR  2.009 / 2.558   0.986 / 1.153   2.166 / 2.715   +0.06/+0.28 0
-   ============ =============== =============== =============== ========== ==========
+   ============ =============== =============== =============== =========== ==========
 
 The fence took net_clk's spread from 0.511 ns to 0.161 ns at the tree
 stage and to 0.167 ns at global route, and net_clk's latest register from

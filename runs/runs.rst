@@ -32,6 +32,8 @@ Area is the standard-cell area of the stage's database.
    place-07  3bab3cd+  global rt. +0.06/+0.28    0               +0.050    0         n/a    1.42
    route5    061aaa5   route      -0.429/+0.965  -0.456/0        -0.112    0         0      1.51
    route6    f4e8b59   global rt. -0.198/+0.111  -0.217/0        +0.028    0         n/a    1.50
+   release   309b4d1   GDS        -0.988/+0.996  -3.572/0        -0.071    0         0      1.57
+   route7    309b4d1+  global rt. -0.038/+1.168  -0.038/0        +0.110    0         n/a    1.61
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -43,4 +45,7 @@ an open layout (see its record). place-05 to place-07 were trials on the
 placement of commit 3bab3cd's RTL with the flow changes that commit 061aaa5
 took in (build folders fp1 to fp3). route5's slack is the flow's own on
 extracted parasitics; its final stage stopped on one antenna net. route6 was
-judged at global route, with the flow's estimate.
+judged at global route, with the flow's estimate. release is run
+release-1.0, with the sign-off command's slack (setup on core_clk, net_clk
+from the flow's final report). route7 is a trial with uncommitted changes on
+top of 309b4d1 that times the slow corner with the sign-off capacitance.

@@ -4,92 +4,132 @@ Vigor-MFE is the EDI-to-CIF front end of a DAB/DAB+ SFN exciter chip. It
 takes EDI packets from the chip's Ethernet MAC on an 8-bit AXI4-Stream,
 rebuilds protected AF packets by RS(255,207) erasure decoding, holds each ETI
 frame until its timestamp plus the network delay, codes it (energy dispersal,
-K=7 convolutional code, EEP puncturing, time interleaving) and sends the CIF
-to the OFDM modulator on a 32-bit valid/ready port. It is one flat block in
-IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and two modes
-(func, shift), with full scan and clock gating.
+K=7 convolutional code, EEP puncturing, time interleaving by sub-channel) and
+sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
+flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
+two modes (func, shift), with full scan and clock gating.
 
-![Placed layout](runs/placed.png)
+![Routed layout of release 1.0](runs/final.png)
 
-The picture is the placed layout of run route4 (fill cells hide the cells in
-a picture of the routed layout): the north row RB0, RB1, TI0, TI1, the south
-row RB2, TI2, TI3, and FS0 over FS1 at the west end of the channel.
+The picture is the routed layout of run release-1.0 without its fill cells:
+the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
+stores FS0 over FS1 in the channel, and the net domain fenced beside the
+west pins.
 
-**Status: not signed off.** The flow reaches GDS and the hand-off views on
-the frozen outline. The whole sign-off run on that layout (route4, run
-full3) passed 27 checks, DRC and LVS among them, and electrical for the
-first time. It failed on clocks (net_clk port-register skew 0.511 ns against
-0.5, which had no pending row when the run started) and left slack open:
-setup -0.250 ns, hold -0.067 ns and removal -0.020 ns, all on net_clk. Every
-open item stands in signoff/pending.
+**Status: not signed off.** Release 1.0 (commit 309b4d1) is one
+`make signoff` from an empty build folder. The sign-off command's verdict
+was SIGNOFF FAIL: 25 checks passed, slack
+and clocks are open (all their misses are on the pending list), and antenna
+failed only on a pending row that no longer applied. That row had been
+written from runs route5 and route6, where one antenna net was left; the
+release layout had none, and the command fails a row under which nothing
+fails. With the row removed, antenna passes on the same layout (run
+release-1.0a, `--only antenna`). So the release layout stands open, not
+signed off, on the misses listed below.
 
-## RTL freeze
-
-The RTL is frozen at commit 3bab3cd. The outline was fixed from the placed
-cell area of that RTL (run route2: 67,776 cells, 1,291,399 um2) and the
-macros' 3,969,328 um2 at 52% utilization, as a 3:2 rectangle:
+## Release 1.0
 
 | Item | Value |
 |---|---|
-| Die | 3,987.36 x 2,657.34 um |
-| Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.04% (run route4) |
+| Commit | 309b4d1 (RTL of commit 89c988c, interleaving by sub-channel) |
+| Run | release-1.0, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, record runs/release-1.0.rst |
+| Verdict | SIGNOFF FAIL (antenna on a stale pending row; slack and clocks open) |
+| Checks passed | 25: design, size, structure, placement, bench, crossings, grid, equiv, parasitics, electrical, corners, macros, coverage, constrained, sdc, exceptions, gatesim, power, routing, ir, mutants, lvs, rtl, drc, goals |
+| Open or failed | slack, clocks (open); antenna (failed on the stale row); lock, frozen, rebuilt, levels, faults, record not applicable |
+| `signoff run --release` | not run, since the verdict is not SIGNOFF PASS |
 
-The outline is set in flow/settings.tcl and held by the floorplan check in
-CI. A later RTL change needs a reason from a report, a review finding or a
-failing test.
+Every open item stands in signoff/pending with its figure. The misses, each
+with what limits it:
+
+- Setup -0.988 ns at the slow corner, 9 core_clk endpoints in the TAG
+  decoder's duplicate scan. The flow read -0.114 ns on the same layout: the
+  sign-off extraction carries 12% more capacitance at the slow corner, and
+  the path runs through sg13g2_buf_1 fanout chains. Run route7 took the
+  factor into the flow and barred sg13g2_buf_1, and came within 0.04 ns at
+  global route; it was not routed or committed.
+- Hold -0.071 ns at the fast corner on the 1PPS input (pps to
+  u_local_time.pps_sample). The flow saw it too and its hold repair left it.
+- Clock slew 222 ps against 150 ps at the typical corner on 8 register clock
+  pins far from their leaf buffer.
+- Own checks: scan_clk insertion 2.769 ns (limit 2.7), core_clk and
+  scan_clk skew 0.646 ns (limit 0.6), and the macro group 0.233 ns early at
+  worst (tolerance 0.15). core_clk's ungated registers hang on a register
+  tree below the leaves of the clock gates' tree, two die-wide trees deep;
+  the flow lifts them one level, which brought core_clk to 2.683 ns.
+- The ECO stage reroutes only what it touches and opens no net, but still
+  stops on one short and two antenna nets, so it is not in the chain.
+- UEP profiles are not coded, since the profile table of ETSI EN 300 401
+  is not on this machine. Mutant survivor 15 is killed by a bench run of
+  223 s that the bench budget leaves out.
+
+## RTL freeze and outline
+
+The RTL was frozen at commit 3bab3cd and the outline fixed from its placed
+area at 52% utilization. One change followed, with review finding 20 as its
+reason: the time interleaver delays each sub-channel on its own (commit
+89c988c, reviewed before the RTL, findings 23 to 31). It added 5.4% of
+synthesized cell area, and the placed utilization went from 52.04% to 52.40%
+on the same outline.
+
+| Item | Value |
+|---|---|
+| Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
+| Core | 3,917.28 x 2,581.74 um |
+| Placed utilization | 52.40% (release-1.0) |
+| Placed cells | 66,850 (release-1.0), 1,048 of them tie cells |
+
+The 32,000 cells of the requirements were an estimate. The breakdown by unit
+and by stage is in the specification (doc/plan.rst, section 7) and comes
+from `make size-report`.
 
 ## Targets
 
-Each figure names the run that made it. `signoff` is the sign-off command
-installed on the machine; only its SIGNOFF PASS counts as signed off. Run
-full3 is the command's on layout route4 (RTL of commit 3bab3cd, flow of
-commit b182995). The own checks ran with the flow's extracted parasitics.
+Each figure names its run. `signoff` is the sign-off command installed on the
+machine; only its SIGNOFF PASS counts as signed off. Own checks are the
+project's scripts for what the command does not measure, run by `make
+signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | -0.250 ns (23 net_clk endpoints); core_clk, ref_clk and shift meet | full3 (signoff slack) | open |
-| Hold, fast corner | >= 0 | -0.026 ns func, -0.067 ns shift (net_clk ports and registers) | full3 (signoff slack) | open |
-| Removal, shift | >= 0 | -0.020 ns (net_rst_n) | full3 (signoff slack) | open |
-| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | full3 (signoff sdc) | met |
-| EDI and return stream budget | 3.6 ns in and out | in the SDC; port-register skew of net_clk 0.511 ns against 0.5 at the slow corner | full3 (signoff sdc, clocks) | open (port skew) |
-| CIF budget | 4.6 ns, 40% | 4.65 ns in the SDC | full3 (signoff sdc, clocks) | met |
-| 1PPS input delay | 30 ns | in the SDC | full3 (signoff sdc) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.629, net_clk 2.017, ref_clk 1.285, scan_clk 2.821 ns | own check-clocks on route4 | open (scan_clk) |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.517, ref_clk 0.111, net_clk 0.720, scan_clk 0.720 ns | own check-clocks on route4 | open (net_clk, scan_clk) |
-| Skew schedule groups | within 150 ps | macro group within 75 ps | own check-clocks on route4 | met |
-| Hold buffers | < 10% of cell area | 0.07% | own check-clocks on route4 | met |
-| Static IR drop | <= 3% a rail | 0.16% VDD, 0.09% VSS | full3 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | own check-physical on route4 | met |
-| Slew, capacitance, fanout | Liberty's | 0 misses | full3 (signoff electrical) | met |
-| DRC, LVS, antennas | no marker | 0, 0 opens and shorts, 0 (the kit's extra rules and density not run) | full3 | met |
-| Release latency | <= 5 core cycles | 4 cycles | full3 (signoff bench) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | full3 (signoff goals) | met |
-| Starting utilization | 52% | 52.04% placed, 53.6% routed | route4 | met |
-| Placed cells | about 32,000 (estimate) | 67,904 placed, 5,833 of them tie cells | route4 | over the estimate |
-| Coverage | 90% lines and branches | 96.2% lines, 95.4% branches | full3 (signoff coverage) | met |
-| Mutants | as the command sets | 96.7% of all, 95.0% of control (survivors 15 and 110 listed) | full3 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,574 shift cycles | own check-scan on route4's final netlist | met |
+| Setup, slow corner | >= 0 | -0.988 ns, 9 core_clk endpoints (u_tag_decoder.scan_slot to duplicate); net_clk, ref_clk and shift meet | release-1.0 (signoff slack) | open |
+| Hold, fast corner | >= 0 | -0.071 ns, one func endpoint (pps to u_local_time.pps_sample); shift meets | release-1.0 (signoff slack) | open |
+| Recovery and removal | >= 0 | met in both modes | release-1.0 (signoff slack) | met |
+| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release-1.0 (signoff sdc) | met |
+| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew within 0.5 ns | release-1.0 (signoff sdc, clocks) | met |
+| CIF budget | 4.6 ns, 40% | in the SDC | release-1.0 (signoff sdc, clocks) | met |
+| 1PPS input delay | 30 ns | in the SDC | release-1.0 (signoff sdc) | met |
+| Clock slew | Liberty's and 150 ps at the typical corner | 222 ps on 8 of 12,294 register clock pins | release-1.0 (signoff clocks) | open |
+| Insertion delay | <= 2.7 ns | core_clk 2.683, net_clk 1.095, ref_clk 1.264, scan_clk 2.769 ns | own check-clocks on release-1.0 | open (scan_clk) |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.646, net_clk 0.155, ref_clk 0.065, scan_clk 0.646 ns | own check-clocks on release-1.0 | open (core_clk, scan_clk) |
+| Skew schedule groups | within 150 ps | macro group 0.233 ns early at worst | own check-clocks on release-1.0 | open |
+| Hold buffers | < 10% of cell area | 4.21% | own check-clocks on release-1.0 | met |
+| Static IR drop | <= 3% a rail | 0.08% VDD, 0.08% VSS | release-1.0 (signoff ir) | met |
+| TopMetal2 unused | no shape | 0 shapes | own check-physical on release-1.0 | met |
+| Slew, capacitance, fanout | Liberty's | 0 misses | release-1.0 (signoff electrical) | met |
+| Antennas | no violation | 0 nets (the row kept from runs route5 and route6 was stale) | release-1.0 (signoff antenna) | met, see Release 1.0 |
+| LVS | no open, short or port miss | passes | release-1.0 (signoff lvs) | met |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,207 s); density not run | release-1.0 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release-1.0 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release-1.0 (signoff goals) | met |
+| Outline | die at most 10,595,800 um2 | 10,595,800 um2 | release-1.0 (signoff goals) | met |
+| Starting utilization | 52% | 52.40% placed, 54.75% routed | release-1.0 | met |
+| Placed cells | about 32,000 (estimate) | 66,850 placed, 1,048 of them tie cells | release-1.0 | over the estimate |
+| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release-1.0 (signoff coverage) | met |
+| Mutants | as the command sets | both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release-1.0 (signoff mutants) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,776 shift cycles | own check-scan on release-1.0's final netlist | met |
 | Four-state reset | no unknown control output | passes | make xcheck | met |
-| Power | figure | 54.2 mW (workload, typical corner) | full3 (signoff power) | recorded |
-
-The hierarchy has one level, so no flat timing across levels is needed.
-Every open timing item lies on net_clk: its tree grew by 0.25 ns at the
-late end between the tree stage and routing (runs/route4.rst).
-
-The ECO stage (`make eco`) repairs slew, capacitance, fanout and hold on
-extracted parasitics of the routed database, but in run route3 its detailed
-route left 198 nets open, mostly clock trunks. It is therefore not part of
-the chain to the final database, and the post-route violations are handled
-by repair margins of 60% at global route instead.
+| Interleaving by sub-channel | review finding 20 | case move passes on the RTL, fails on the old | release-1.0 (signoff bench) | met |
+| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release-1.0 | met |
+| Power | figure | 55.5 mW (workload, typical corner; clock tree 30.0 mW) | release-1.0 (signoff power) | recorded |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
-reset check in Icarus, the flow through placement with its own checks, and
-`signoff run --early` on the placed database.
+reset check in Icarus, the induction proofs of the two redundant mutants, the
+flow through placement with its own checks, and `signoff run --early` on the
+placed database. It took about 14 minutes on a clean clone.
 
 Other targets, by stage of work:
 
@@ -98,14 +138,26 @@ Other targets, by stage of work:
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make bench` | Runs the twelve bench runs with Verilator |
 | `make xcheck` | Four-state reset check in Icarus |
+| `make proofs` | Induction proofs that mutant survivors 110 and 96 change no output |
 | `make synth floorplan scan pdn place` | Flow stages, each with its checkpoint in build/flow |
 | `make cts groute route final gds views` | Clock tree, routing, fill, GDS and the hand-off views |
-| `make eco` | Repair on extracted parasitics after routing (not in the chain to the final database, see below) |
+| `make eco` | Repair on extracted parasitics after routing (not in the chain, see signoff/pending) |
 | `make ci-place` | Flow through placement with its checks |
 | `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
-| `make signoff-run` | The whole sign-off run on build/flow |
-| `make signoff` | Every stage to GDS and views, the sign-off run and the own checks |
+| `make check-views` | Reads the views back and compares them with the sign-off slack |
+| `make size-report` | Cells and area by unit and by stage |
+| `make image image-final` | Pictures of the placed and the final layout |
+| `make integration-tables` | Rewrites the generated tables of doc/integration.rst |
+| `make signoff-run` | The whole sign-off run on build/flow (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | Every stage to GDS and views, the sign-off run, the views read back and the own checks |
+
+A whole sign-off run includes the kit's extra DRC rules, which run on one
+core and took 70 minutes of run release-1.0. The density rules are not run
+for the block. They judge metal
+and active density over windows of the whole die after fill, and the block
+carries no fill shapes of its own: the chip fills after assembly, over the
+block and around it, and only that fill can be judged against them.
 
 ## Tools
 
@@ -121,9 +173,9 @@ in place).
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
 | tb/ | Top-level testbench and the four-state check |
-| tests/ | Reference model, generated cases, unit benches, scan shift bench, CI script |
+| tests/ | Reference model, generated cases, unit benches, proofs, scan shift bench, CI script |
 | constraints/ | SDC for the func and shift modes, and the flow's additions |
 | flow/ | Settings and one Tcl script a stage, driven by flow/flow.mk |
-| signoff/ | Locked limits, sign-off configuration, open items |
-| doc/ | Specification, interface, units, design review |
+| signoff/ | Locked limits, sign-off configurations, open items |
+| doc/ | Specification, interface, units, design review, integration notes |
 | runs/ | Table of runs and a record of each run that decided something |
