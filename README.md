@@ -17,10 +17,13 @@ stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
 **Status: not signed off.** Release 1.0 (commit 309b4d1) is one
-`make signoff` from an empty build folder. The sign-off command's verdict
-was SIGNOFF FAIL: 25 checks passed, slack
-and clocks are open (all their misses are on the pending list), and antenna
-failed only on a pending row that no longer applied. That row had been
+`make signoff` from an empty build folder. The clone started at commit
+641986e and was moved forward twice during the run, each time before the
+stage that the new commits touched: the final stage's antenna report
+(ad99c17) and the pending rows (309b4d1); runs/release-1.0.rst gives the
+details. The sign-off command's verdict was SIGNOFF FAIL: 25 checks passed,
+slack and clocks are open (all their misses are on the pending list), and
+antenna failed only on a pending row that no longer applied. That row had been
 written from runs route5 and route6, where one antenna net was left; the
 release layout had none, and the command fails a row under which nothing
 fails. With the row removed, antenna passes on the same layout (run
