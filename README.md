@@ -121,7 +121,7 @@ signoff` on the same layout.
 | Mutants | as the command sets | both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release-1.0 (signoff mutants) | met |
 | Scan chains | eight, one tree each | eight chains flush, 3,776 shift cycles | own check-scan on release-1.0's final netlist | met |
 | Four-state reset | no unknown control output | passes | make xcheck | met |
-| Interleaving by sub-channel | review finding 20 | case move passes on the RTL, fails on the old | release-1.0 (signoff bench) | met |
+| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release-1.0 (signoff bench) | met |
 | Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release-1.0 | met |
 | Power | figure | 55.5 mW (workload, typical corner; clock tree 30.0 mW) | release-1.0 (signoff power) | recorded |
 
