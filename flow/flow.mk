@@ -15,7 +15,7 @@ export FLOW_HOME PDK_ROOT LANES FLOW_OUT RTL_FILES FLOW_SDC
 
 STAMPS      := $(FLOW_OUT)/stamps
 TIMED        = /usr/bin/time -a -o $(FLOW_OUT)/reports/runtimes.txt -f "$(1) %e s %M kB"
-FLOW_COMMON := flow/settings.tcl flow/scripts/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/scripts/load.tcl flow/scripts/rc.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps

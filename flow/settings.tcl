@@ -17,6 +17,8 @@ set corners         {slow fast}
 set corner_suffix   [dict create \
                       slow {cells slow_1p08V_125C macros slow_1p08V_125C} \
                       fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}]
+# Sign-off extracts with the flow's rules and scales capacitance by corner
+set corner_cap_scale [dict create slow 1.12 fast 0.88]
 set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 proc corner_libs {corner} {
@@ -39,7 +41,7 @@ set dont_use        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
                      sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1
                      sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlhq_1
                      sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
-                     sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8}
+                     sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 sg13g2_buf_1}
 set tie_high        {sg13g2_tiehi L_HI}
 set tie_low         {sg13g2_tielo L_LO}
 set tie_tile        40.0
@@ -145,6 +147,10 @@ set cts_buffer_step   600.0
 set cts_max_fanout    8
 set cts_arm_limit     400.0
 set level_step        0.17
+# A register farther than this from its clock driver gets a buffer beside it
+set clock_sink_reach  250.0
+set clock_sink_group  100.0
+set far_sink_cell     sg13g2_buf_8
 
 # Trunk nets take a double-width, double-spacing rule on Metal4 and Metal5.
 # The clock-wire model is that rule's: Metal5 across, Metal4 upright, with
@@ -201,6 +207,14 @@ set setup_tns_percent 100
 set repair_max_util   80
 set repair_slew_margin 60
 set repair_cap_margin  60
+# Input ports are repaired for hold to a wider margin at global route, in
+# cells of about port_hold_step ns at the fast corner and
+# port_hold_setup_cost ns at the slow one
+set port_hold_margin  0.40
+set port_hold_cell    sg13g2_dlygate4sd3_1
+set port_hold_step    0.20
+set port_hold_setup_cost 0.8
+set port_hold_setup_reserve 2.0
 
 # ----------------------------------------------------------------------------
 # Routing

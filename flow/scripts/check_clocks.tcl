@@ -38,15 +38,14 @@ set schedule [read_schedule $schedule_file]
 # estimated from global routes or placement
 read_kit
 read_db $out/$stage.odb
-source $platform_dir/setRC.tcl
+source flow/scripts/rc.tcl
 set_wire_rc -clock {*}$clock_wire_rc
 if {[regexp {^(8|9)_} $stage]} {
+  # Each corner's capacitance carries sign-off's factor
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/check_clocks_$mode.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/check_clocks_$mode.spef
-  }
+  read_corner_spefs $out/check_clocks_$mode.spef
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -416,7 +416,7 @@ proc open_built {stage parasitics} {
   global out platform_dir clock_wire_rc
   read_kit
   read_db $out/$stage.odb
-  source $platform_dir/setRC.tcl
+  source flow/scripts/rc.tcl
   set_wire_rc -clock {*}$clock_wire_rc
   set ::clock_tree_built 1
   estimate_parasitics $parasitics

@@ -620,6 +620,53 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# In release 1.0 eight register clock pins broke the 150 ps slew limit at
+# the typical corner, 355 to 650 um from the leaf buffer that drove them
+# (the release buffer's slot fields). A register farther than
+# clock_sink_reach from its driver gets a buffer beside it, shared with the
+# other far registers of its net within clock_sink_group of it.
+set far_buffers 0
+set far_registers 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set far {}
+  foreach iterm [input_iterms $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[is_tree_cell $master] || [$master isBlock]} {
+      continue
+    }
+    if {[distance $driver $iterm] > [dbu $clock_sink_reach]} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    set first [lindex $far 0]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $first $iterm] <= [dbu $clock_sink_group]} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+    insert_ahead $group $far_sink_cell clockfar_$far_buffers $x $y
+    incr far_buffers
+    incr far_registers [llength $group]
+    set far $rest
+  }
+}
+puts "Far registers given a buffer of their own: $far_registers, on $far_buffers buffers"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 # Nets that drive only tree cells are trunk: they take the wide rule and

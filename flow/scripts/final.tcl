@@ -54,13 +54,11 @@ file copy -force $out/8_route.sdc $out/9_final.sdc
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-source $platform_dir/setRC.tcl
+source flow/scripts/rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/9_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/9_final.spef
-}
+read_corner_spefs $out/9_final.spef
 set ::clock_tree_built 1
 read_sdc $out/9_final.sdc
 set_propagated_clock [all_clocks]

@@ -28,7 +28,7 @@ proc open_stage {stage} {
   read_kit
   read_db $out/$stage.odb
   read_sdc $out/$stage.sdc
-  source $platform_dir/setRC.tcl
+  source flow/scripts/rc.tcl
 }
 
 proc save_stage {stage previous} {

@@ -30,7 +30,7 @@ if {$step eq "global"} {
   # The SDC is read once the global routes give parasitics
   read_kit
   read_db $out/6_cts.odb
-  source $platform_dir/setRC.tcl
+  source flow/scripts/rc.tcl
   set_wire_rc -clock {*}$clock_wire_rc
   set block [ord::get_db_block]
   set_dont_use $dont_use
@@ -98,6 +98,61 @@ if {$step eq "global"} {
     -allow_setup_violations
   write_new_cells $out/reports/7_groute_hold_cells.txt [added_since $before_hold]
   global_route -start_incremental
+
+  # --------------------------------------------------------------------------
+  # Hold at the input ports
+  # --------------------------------------------------------------------------
+  # In release 1.0 pps read +0.155 ns of fast-corner hold here and -0.071 ns
+  # in sign-off: the global-route estimate of its two long wires (pin to
+  # u_local_time) gave 0.23 ns more delay than extraction. An input port
+  # whose hold slack is under port_hold_margin gets delay cells ahead of its
+  # loads, as many as cover the shortfall, while port_hold_setup_reserve ns
+  # of setup slack remain.
+  set port_cells {}
+  set port_master [[ord::get_db] findMaster $port_hold_cell]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+      continue
+    }
+    set port [get_ports $name]
+    set hold [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {$setup eq ""} {
+      set setup 0.0
+    }
+    if {$hold eq "" || $hold >= $port_hold_margin} {
+      continue
+    }
+    set count [expr {int(ceil(($port_hold_margin - $hold) / $port_hold_step))}]
+    set count [expr {max(0, min($count, int(floor(($setup - $port_hold_setup_reserve) / $port_hold_setup_cost))))}]
+    puts [format "Port %s: hold %.3f ns, setup %.3f ns, %d delay cells" $name $hold $setup $count]
+    set net [$bterm getNet]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      set loads {}
+      foreach iterm [input_iterms $net] {
+        if {[[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
+          lappend loads $iterm
+        }
+      }
+      if {![llength $loads]} {
+        break
+      }
+      set cell_name port_hold_[regsub -all {[][]} $name _]_$cell
+      set inst [odb::dbInst_create $block $port_master $cell_name]
+      $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+      $inst setPlacementStatus PLACED
+      set inner [odb::dbNet_create $block net_$cell_name]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm X] connect $inner
+      [$inst findITerm A] connect $net
+      lappend port_cells $cell_name
+    }
+  }
+  write_new_cells $out/reports/7_groute_port_hold_cells.txt $port_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/7_groute_congestion_timing.rpt
 

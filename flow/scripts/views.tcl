@@ -68,7 +68,7 @@ switch $view {
     # and 12% under at the fast one, with nominal resistance. That is the
     # corner treatment of the sign-off parasitics, from the same rules.
     set corner [corner_env]
-    set cap_scale [dict get {slow 1.12 fast 0.88} $corner]
+    set cap_scale [dict get $corner_cap_scale $corner]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
