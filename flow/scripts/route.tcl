@@ -118,9 +118,11 @@ if {$step eq "global"} {
     set port [get_ports $name]
     set hold [get_property $port slack_min]
     set setup [get_property $port slack_max]
+    # An unconstrained port reads a slack of about 1e30
     if {$setup eq ""} {
       set setup 0.0
     }
+    set setup [expr {min($setup, 100.0)}]
     if {$hold eq "" || $hold >= $port_hold_margin} {
       continue
     }
