@@ -312,6 +312,25 @@ The release latency budget is 5 core_clk cycles: the comparison is
 registered in the first, the read address of word 0 in the second, the macro
 reads in the third, and its read register holds the word in the fourth.
 
+The flow times each corner as the sign-off command does. Sign-off extracts
+the routed layout with the flow's rules and scales capacitance by 1.12 at
+the slow corner and by 0.88 at the fast one, with resistance unchanged. In
+release 1.0 the flow repaired against nominal capacitance and read
+-0.114 ns of setup on the TAG decoder's duplicate check, where sign-off
+read -0.988 ns on the same layout: the path ran through chains of
+sg13g2_buf_1 fanout buffers whose slews reach 1 ns, so 12% more load cost
+about 7% of the path. The flow's wire estimates, its final timing and the
+clock checks therefore carry the same factors, and sg13g2_buf_1 is not
+used.
+
+Input ports are repaired for hold to 0.40 ns at global route, against
+0.15 ns for register paths. In release 1.0 the pps input read +0.155 ns of
+fast-corner hold at global route and -0.071 ns in sign-off: its two long
+wires from the south pins to the local time unit were estimated 0.23 ns
+slower than extraction gave. A port under the margin gets delay cells
+(sg13g2_dlygate4sd3_1) ahead of its loads while at least 2 ns of its setup
+slack remain.
+
 7 Floorplan
 ===========
 
@@ -446,6 +465,15 @@ group's achieved latency must lie within 150 ps of its scheduled value at
 the slow corner, so the lead may fall to 1.0 ns, and hold repair covers the
 rest on the macro inputs. An offset of 1.25 ns, used up to run route2, left
 the latest core_clk register only 38 ps under the insertion limit.
+
+Clock pins may see at most 150 ps of slew at the typical corner. In
+release 1.0 eight register clock pins of the release buffer's slot fields
+missed it, at 355 to 650 um from their leaf buffer. After the tree stage's
+own moves, a register more than 200 um from its clock driver gets an
+sg13g2_buf_8 beside it, shared with the other far registers of the same
+net within 100 um. With a reach of 250 um, release 1.1 left one pin
+252 um out at 169 ps, while every other register clock pin read under
+120 ps.
 
 8.1 Shift clocking
 ------------------

@@ -147,8 +147,10 @@ set cts_buffer_step   600.0
 set cts_max_fanout    8
 set cts_arm_limit     400.0
 set level_step        0.17
-# A register farther than this from its clock driver gets a buffer beside it
-set clock_sink_reach  250.0
+# A register farther than this from its clock driver gets a buffer beside
+# it. At 250 um, release 1.1 left one pin 252 um out at 169 ps (typical);
+# the other registers 200 to 250 um out read under 120 ps.
+set clock_sink_reach  200.0
 set clock_sink_group  100.0
 set far_sink_cell     sg13g2_buf_8
 
