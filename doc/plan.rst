@@ -469,11 +469,12 @@ the latest core_clk register only 38 ps under the insertion limit.
 Clock pins may see at most 150 ps of slew at the typical corner. In
 release 1.0 eight register clock pins of the release buffer's slot fields
 missed it, at 355 to 650 um from their leaf buffer. After the tree stage's
-own moves, a register more than 200 um from its clock driver gets an
+own moves, a register more than 250 um from its clock driver gets an
 sg13g2_buf_8 beside it, shared with the other far registers of the same
-net within 100 um. With a reach of 250 um, release 1.1 left one pin
-252 um out at 169 ps, while every other register clock pin read under
-120 ps.
+net within 100 um. Release 1.1 left one pin 252 um out at 169 ps, while
+every other register clock pin read under 120 ps. A reach of 200 um
+(release 1.2) met the limit on every pin, but that layout missed setup by
+0.037 ns on one endpoint, so the reach stays at 250 um.
 
 8.1 Shift clocking
 ------------------

@@ -148,9 +148,11 @@ set cts_max_fanout    8
 set cts_arm_limit     400.0
 set level_step        0.17
 # A register farther than this from its clock driver gets a buffer beside
-# it. At 250 um, release 1.1 left one pin 252 um out at 169 ps (typical);
-# the other registers 200 to 250 um out read under 120 ps.
-set clock_sink_reach  200.0
+# it. At 250 um, release 1.1 left one pin 252 um out at 169 ps (typical).
+# Release 1.2 took 200 um and met the slew limit on every pin, but its
+# layout, different from the tree stage on, missed setup by 0.037 ns on
+# one endpoint, where release 1.1 met it by 0.345 ns. 250 um is kept.
+set clock_sink_reach  250.0
 set clock_sink_group  100.0
 set far_sink_cell     sg13g2_buf_8
 
