@@ -11,11 +11,11 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,053 instances
+2,657.34 um in IHP SG13G2. Its final netlist holds 76,463 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run release-1.0, which built
-commit 309b4d1 from a clean checkout with ``make signoff``: every stage
+chip. The figures in this document are from run release-1.1, which built
+commit dc32c43 from a clean checkout with ``make signoff``: every stage
 to the final layout, the views, the sign-off command and the project's
 own checks. A table that names another run says so.
 
@@ -86,7 +86,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release-1.0)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release-1.1)
 
 .. table:: Signal pins
 
@@ -204,57 +204,57 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release-1.0)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release-1.1)
 
 .. table:: Clock insertion delay
 
    ======== ===== ====== ======== ========
    Clock    Mode  Corner Min (ns) Max (ns)
    ======== ===== ====== ======== ========
-   core_clk func  slow   0.909    2.573
-   net_clk  func  slow   0.859    1.018
-   ref_clk  func  slow   1.121    1.192
-   core_clk func  fast   0.419    1.267
-   net_clk  func  fast   0.388    0.464
-   ref_clk  func  fast   0.526    0.568
-   scan_clk shift slow   0.913    2.577
-   scan_clk shift fast   0.423    1.271
+   core_clk func  slow   0.912    2.597
+   net_clk  func  slow   0.847    1.003
+   ref_clk  func  slow   1.137    1.329
+   core_clk func  fast   0.419    1.264
+   net_clk  func  fast   0.383    0.461
+   ref_clk  func  fast   0.534    0.626
+   scan_clk shift slow   0.915    2.600
+   scan_clk shift fast   0.423    1.267
    ======== ===== ====== ======== ========
 
 .. end generated clocks table
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release-1.0
-are given in the next table from the flow's final tree report (extracted
-parasitics, slow corner), with what the block leaves of the cap. The
-project's own clock check (``make check-clocks``) had not reported for
-this run when this document was written, so its derated figures are not
-given.
+corner and the skew at 0.6 ns. The register latencies of run release-1.1
+are given in the next table from the project's own clock check (``make
+check-clocks``: extracted parasitics, slow corner, with the sign-off
+capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
+cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release-1.0
+.. table:: Insertion delay against the cap, slow corner, run release-1.1
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,633     2.683       2.358      0.646       0.017
-   net_clk    func   1,503      1.095       1.079      0.155       1.605
-   ref_clk    func   158        1.264       1.221      0.065       1.436
-   scan_clk   shift  12,294     2.769       2.436      0.646       -0.069
+   core_clk   func   10,633     2.771       2.418      0.753       -0.071
+   net_clk    func   1,503      1.099       1.082      0.159       1.601
+   ref_clk    func   158        1.454       1.278      0.200       1.246
+   scan_clk   shift  12,294     2.868       2.505      0.753       -0.168
    ========== ====== ========== =========== ========== =========== ==========
 
-scan_clk is 0.069 ns over the cap, and core_clk and scan_clk are over the
-0.6 ns skew limit (section 8).
+core_clk is 0.071 ns and scan_clk 0.168 ns over the cap, and both are over
+the 0.6 ns skew limit (section 8).
 
 3.2 Port registers
 ------------------
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. Its report for run
-release-1.0 was not available when this document was written, so these
-offsets were not measured for the release layout. The mean latencies of
-section 3.3 come from the hand-off SDC of the same run.
+command measures their offsets from the mean. In run release-1.1 the
+largest offsets at the slow corner were 0.088 ns on core_clk (76 port
+registers), 0.130 ns on net_clk (27) and 0.015 ns on ref_clk (1), against
+0.5 ns, and 0.258 ns on scan_clk in shift (125), against 1.2 ns. The mean
+latencies of section 3.3 come from the hand-off SDC of the same run.
 
 3.3 Budget references
 ---------------------
@@ -265,19 +265,19 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release-1.0)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release-1.1)
 
 .. table:: Port budget references
 
    ======== ===== ====== ========= ======== ================================================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
    ======== ===== ====== ========= ======== ================================================================
-   net_clk  func  slow   1.043     1.043    u_edi_rx.crc[8]$_DFFE_PN0P_/CLK
-   core_clk func  slow   2.297     2.297    u_time_interleaver.g_owner[0].g_lane[5].owner_q[1]$_DFF_PN0_/CLK
-   net_clk  func  fast   0.463     0.463    u_edi_rx.header_word[41]$_DFFE_PN0P_/CLK
-   core_clk func  fast   1.051     1.051    u_encoder.u_table.fields[878]$_DFF_P_/CLK
-   scan_clk shift slow   2.377     2.377    u_time_interleaver.class_bits[608]$_DFF_P_/CLK
-   scan_clk shift fast   1.078     1.078    u_encoder.u_table.fields[723]$_DFF_P_/CLK
+   net_clk  func  slow   1.028     1.028    u_reply_fifo.read_binary[4]$_DFFE_PN0P_/CLK
+   core_clk func  slow   2.302     2.302    u_encoder.u_table.fields[466]$_DFF_P_/CLK
+   net_clk  func  fast   0.458     0.458    u_edi_fifo.storage[1][66]$_DFFE_PP_/CLK
+   core_clk func  fast   1.053     1.053    u_encoder.u_table.fields[405]$_DFF_P_/CLK
+   scan_clk shift slow   2.384     2.384    u_tag_decoder.in_value$_DFFE_PN0P_/CLK
+   scan_clk shift fast   1.080     1.080    u_time_interleaver.g_owner[1].g_lane[5].owner_q[5]$_DFF_PN0_/CLK
    ======== ===== ====== ========= ======== ================================================================
 
 .. end generated references table
@@ -287,19 +287,19 @@ The 1PPS input counts from the ref_clk port.
 
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
-It is listed in the next table with its figures from the final tree report
-of run release-1.0 at the slow corner.
+It is listed in the next table with its figures from the own clock check
+of run release-1.1 at the slow corner.
 
-.. table:: Skew schedule, run release-1.0
+.. table:: Skew schedule, run release-1.1
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.208          0.975 to 1.128
+   macros       -1.15        0.15 ns       1.268          1.005 to 1.152
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.358
-ns). The earliest macro pin lies 0.233 ns before the target, outside the
+The offset counts from the mean latency of the core_clk registers (2.418
+ns). The earliest macro pin lies 0.263 ns before the target, outside the
 tolerance (section 8). The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
 of hold at the slow corner, and the early clock removes most hold repair
 on them and gives each read about 1 ns more. The schedule lies wholly
@@ -333,11 +333,10 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release-1.0 the sign-off IR
-check passed on both rails against that limit, with every strap fed. Its
-drop and power figures were not available when this document was written,
-so they are not given, and the share of the 3% left to the chip's grid and
-bumps was not measured for the release layout. The block's result holds
+each rail for the chip as a whole. In run release-1.1 the sign-off IR
+check gave 0.083% on VDD and 0.107% on VSS, with every strap fed; the
+power check gave 55.7 mW on the workload at the typical corner. The rest of the 3% is left
+to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
 
 6 Resets and modes
@@ -388,11 +387,11 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release-1.0. Chain n runs from
+the next table from the scan report of run release-1.1. Chain n runs from
 scan_in[n] to scan_out[n], and a shift takes 1,792 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release-1.0
+.. table:: Scan chains, run release-1.1
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
@@ -424,28 +423,29 @@ SRAM, not the arrays.
 8 Known misses
 ==============
 
-The block is not signed off. The misses of run release-1.0, from the
+The block is not signed off. The misses of run release-1.1, from the
 sign-off command and the project's own clock checks on the same layout,
 are given in the next table. Each stands in the project's pending list with
 its cause.
 
-.. table:: Known misses, run release-1.0
+.. table:: Known misses, run release-1.1
 
    ============================ ========== ============================================ ===================
    Item                         Limit      Figure                                       Source
    ============================ ========== ============================================ ===================
-   Setup, func, slow corner     0 ns       -0.988 ns, 9 core_clk endpoints              sign-off slack
-   Hold, func, fast corner      0 ns       -0.071 ns, pps to u_local_time.pps_sample    sign-off slack
-   Clock slew, typical corner   150 ps     222 ps on 8 register clock pins              sign-off clocks
-   core_clk skew                0.6 ns     0.646 ns                                     own check-clocks
-   scan_clk insertion delay     2.7 ns     2.769 ns                                     own check-clocks
-   scan_clk skew                0.6 ns     0.646 ns                                     own check-clocks
-   Macro schedule               0.15 ns    0.233 ns early at the earliest pin           own check-clocks
+   Clock slew, typical corner   150 ps     168.6 ps on one register clock pin           sign-off clocks
+   core_clk insertion delay     2.7 ns     2.771 ns                                     own check-clocks
+   core_clk skew                0.6 ns     0.753 ns                                     own check-clocks
+   scan_clk insertion delay     2.7 ns     2.868 ns                                     own check-clocks
+   scan_clk skew                0.6 ns     0.753 ns                                     own check-clocks
+   Macro schedule               0.15 ns    0.263 ns early at the earliest pin           own check-clocks
    ============================ ========== ============================================ ===================
 
-The setup miss lies in the TAG decoder's duplicate scan (scan_slot to
-duplicate). The flow read -0.114 ns on the same layout, since the sign-off
-extraction carries 12% more capacitance at the slow corner. The hold miss
-is on the 1PPS input, so integration can close it with delay on pps ahead
-of the block's pin. Hold in shift mode and all recovery and removal checks
-pass. The pps input delay of 30 ns stays as specified.
+Setup and hold pass in both modes at every corner (setup +0.345 ns at the
+slow corner, hold +0.040 ns at the fast corner in shift and +0.063 ns in
+func), as do all recovery and removal checks. The slew miss is on
+slot_seconds[223] of the release buffer, a register 252 um from its leaf
+buffer; it does not touch the ports. The clock figures are measured with
+the sign-off capacitance factor of 1.12 at the slow corner; release 1.0,
+measured without it, read 2.683 ns for core_clk. A chip that balances its
+own taps against these trees must allow for the latencies of section 3.1.

@@ -321,7 +321,8 @@ read -0.988 ns on the same layout: the path ran through chains of
 sg13g2_buf_1 fanout buffers whose slews reach 1 ns, so 12% more load cost
 about 7% of the path. The flow's wire estimates, its final timing and the
 clock checks therefore carry the same factors, and sg13g2_buf_1 is not
-used.
+used. In release 1.1 the same path met setup by 0.345 ns, and the flow's
+final figure equalled the sign-off command's.
 
 Input ports are repaired for hold to 0.40 ns at global route, against
 0.15 ns for register paths. In release 1.0 the pps input read +0.155 ns of
@@ -329,7 +330,8 @@ fast-corner hold at global route and -0.071 ns in sign-off: its two long
 wires from the south pins to the local time unit were estimated 0.23 ns
 slower than extraction gave. A port under the margin gets delay cells
 (sg13g2_dlygate4sd3_1) ahead of its loads while at least 2 ns of its setup
-slack remain.
+slack remain. In release 1.1 16 ports took 18 such cells, and the
+pps input met hold by 0.393 ns at the fast corner.
 
 7 Floorplan
 ===========
@@ -498,32 +500,35 @@ latest register would pass core_clk's latest register. The window is
 therefore set by the core_clk tree, and the other two trees only have to
 fall inside it.
 
-The trees of run release-1.0 at the slow corner are given in the next
-table. The scan_clk arrival at each mux output was measured on the final
-database with its extracted parasitics. The register windows are the
-scan_clk rows of the final tree report of the same run, and the tree
-latency is the register window less the mux arrival.
+The trees of run release-1.1 at the slow corner, with the sign-off
+capacitance factor of 1.12, are given in the next table. The scan_clk
+arrival at each mux output was measured on the final database with its
+extracted parasitics. The register windows are the scan_clk rows of the
+final tree report of the same run, and the tree latency is the register
+window less the mux arrival.
 
-.. table:: Shift clocking, slow corner, run release-1.0
+.. table:: Shift clocking, slow corner, run release-1.1
 
    ========== ============== ======== ============ ============ ================
    Tree       scan_clk at    Balance  Tree min     Tree max     scan_clk window
               mux (ns)       cells    (ns)         (ns)         (ns)
    ========== ============== ======== ============ ============ ================
-   core_clk   0.356          0        1.767        2.413        2.123 to 2.769
-   net_clk    1.520          3        0.711        0.866        2.231 to 2.386
-   ref_clk    1.498          5        0.963        1.028        2.461 to 2.526
+   core_clk   0.369          0        1.746        2.499        2.115 to 2.868
+   net_clk    1.575          3        0.713        0.872        2.288 to 2.447
+   ref_clk    1.508          5        1.013        1.213        2.521 to 2.721
    ========== ============== ======== ============ ============ ================
 
 The net_clk branch holds three sg13g2_dlygate4sd1_1 cells, and the ref_clk
 branch four of them and one sg13g2_buf_2. Both trees lie inside the
 core_clk window, as the balance intends. The 12,294 registers of run
-release-1.0 span 2.123 to 2.769 ns, which is 0.646 ns wide and ends
-0.069 ns over the cap. Both misses come from the core_clk tree alone,
-whose registers already spread 0.646 ns from the mux. At the tree stage
-of the same run, with the placement estimate, the core_clk tree spread
-0.625 ns and ended at 2.748 ns, so the miss was present before routing and
-cannot be removed by balance on the other two branches.
+release-1.1 span 2.115 to 2.868 ns, which is 0.753 ns wide and ends
+0.168 ns over the cap. Both misses come from the core_clk tree alone,
+whose registers already spread 0.753 ns from the mux. At the tree stage
+of the same run, with the placement estimate and the same factor, the
+core_clk tree spread 0.633 ns and ended at 2.760 ns, so the miss was
+present before routing and cannot be removed by balance on the other two
+branches. Release 1.0, measured without the factor, spanned 2.123 to
+2.769 ns.
 
 9 Power
 =======

@@ -34,6 +34,10 @@ Area is the standard-cell area of the stage's database.
    route6    f4e8b59   global rt. -0.198/+0.111  -0.217/0        +0.028    0         n/a    1.50
    release   309b4d1   GDS        -0.988/+0.996  -3.572/0        -0.071    0         0      1.57
    route7    309b4d1+  global rt. -0.038/+1.168  -0.038/0        +0.110    0         n/a    1.61
+   route8    2c784be   clock tree -0.502/+1.409  -2.052/0        +0.148    n/a       n/a    n/a
+   route9    2c784be+  clock tree -0.523/+1.409  -2.139/0        +0.148    n/a       n/a    n/a
+   rel-1.1   dc32c43   GDS        +0.345/+1.917  0/0             +0.040    0         0      1.61
+   rel-1.2   7b5f373   GDS        -0.037/+1.879  -0.037/0        +0.006    0         0      1.61
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -49,3 +53,15 @@ judged at global route, with the flow's estimate. release is run
 release-1.0, with the sign-off command's slack (setup on core_clk, net_clk
 from the flow's final report). route7 is a trial with uncommitted changes on
 top of 309b4d1 that times the slow corner with the sign-off capacitance.
+
+route8 to release-1.2 time each corner with the sign-off capacitance
+factors (slow x1.12, fast x0.88), so their tree-stage figures read lower
+than the earlier rows'. route8 was stopped at global route, where the port
+hold repair overflowed an integer on an unconstrained port (fixed in
+dc32c43); its tree stage is the one that release-1.1 rebuilt. route9 is a
+trial at the tree stage with one buffer level below small clock gates
+(runs/route9.rst). rel-1.1 and rel-1.2 are the runs release-1.1 and
+release-1.2 (runs/release-1.1.rst): setup is the sign-off command's on
+core_clk (net_clk from the flow's final report) and hold is the worst of
+any clock, the sign-off command's for release-1.1 and the flow's for
+release-1.2.
