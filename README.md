@@ -27,16 +27,16 @@ hold misses were removed about 40 seconds after the command had read the
 list, and the command fails a row under which nothing fails. With the rows
 as they stand now, `signoff run --only slack,clocks` on the same layout
 (run release-1.1a) gave PASS on slack (42 of 42 items) and OPEN on clocks
-(the one slew pin, on the pending list), verdict SIGNOFF PARTIAL; a whole
-run with these rows would therefore end SIGNOFF OPEN, which is still not
-signed off. The own clock checks miss insertion delay, skew and the macro
+(the one slew pin, on the pending list), verdict SIGNOFF PARTIAL; with these
+rows the whole run's verdict would have been SIGNOFF OPEN (inferred, not
+run), which is still not signed off. The own clock checks miss insertion delay, skew and the macro
 schedule on core_clk and scan_clk.
 
 ## Release 1.1
 
 | Item | Value |
 |---|---|
-| Commit | dc32c43 (flow), 30157f3 (pending rows read by the command: those of dc32c43) |
+| Commit | dc32c43, the clone's commit when the flow and the sign-off command started (moved to 30157f3 after that); main from c94cb7f on builds the same flow, later commits changing only comments, pending rows and documents |
 | Run | release-1.1, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, 140.6 minutes, record runs/release-1.1.rst |
 | Verdict | SIGNOFF FAIL (slack on two stale pending rows; clocks open) |
 | Checks passed | 26: design, size, structure, placement, bench, antenna, grid, crossings, equiv, parasitics, electrical, corners, coverage, macros, exceptions, constrained, sdc, gatesim, routing, power, ir, mutants, lvs, rtl, drc, goals |
