@@ -195,3 +195,22 @@ reading of its final layout found no register clock pin over 120 ps at the
 typical corner. A setup miss on a layout that differs from the tree stage
 on outweighs one slow clock pin, so the reach went back to 250 um (commit
 c94cb7f) and main builds release 1.1.
+
+Its sign-off command, which had read the list before the setup row for it
+was committed, failed slack on that one endpoint::
+
+   fail setup/func/slow_1p08V_125C: -0.03685 ns (at least 0), u_tag_decoder.scan_slot[0]$_DFFE_PN0P_/Q to u_tag_decoder.duplicate$_DFFE_PN0P_/D; 1 of 25973 endpoints miss
+
+and passed every other check, clocks (16 of 16 items) and drc (4,341 s)
+among them::
+
+   SIGNOFF FAIL vigor_mfe (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its --record wrote runs/signoff.csv in its own clone; the committed file is
+release 1.1's. The failing path is
+the one that missed in release 1.0: 10.9 ns of logic from scan_slot through
+fanout buffers and one-strength gates that drive long wires (an
+sg13g2_inv_1 into 210 fF with a 1.07 ns slew, an sg13g2_nor2_1 into
+101 fF, an sg13g2_nand3_1 into 70 fF) to the duplicate flag. The same path
+read +0.345 ns in release 1.1, so its slack moves by about 0.4 ns between
+layouts that differ only from the tree stage on.

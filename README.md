@@ -57,7 +57,10 @@ The misses, each with what limits it:
   clock pin (slot_seconds[223]), 252 um from its leaf buffer, just past the
   250 um reach. Release 1.2, the same flow with a 200 um reach, met the
   slew limit on every pin but missed setup by 0.037 ns on one endpoint (the
-  same TAG decoder path), so main keeps 250 um and builds release 1.1.
+  same TAG decoder path; its whole run: SIGNOFF FAIL, 27 checks passed,
+  slack failed on that endpoint alone), so main keeps 250 um and builds
+  release 1.1. The path is 10.9 ns of logic through one-strength gates on
+  long wires, and its slack moved by about 0.4 ns between the two layouts.
 - Own checks, with the sign-off capacitance factor at the slow corner:
   core_clk insertion 2.771 ns and scan_clk 2.868 ns (limit 2.7), core_clk
   and scan_clk skew 0.753 ns (limit 0.6), and the macro group 0.263 ns
