@@ -38,6 +38,7 @@ Area is the standard-cell area of the stage's database.
    route9    2c784be+  clock tree -0.523/+1.409  -2.139/0        +0.148    n/a       n/a    n/a
    rel-1.1   dc32c43   GDS        +0.345/+1.917  0/0             +0.040    0         0      1.61
    rel-1.2   7b5f373   GDS        -0.037/+1.879  -0.037/0        +0.006    0         0      1.61
+   route10   f717dc6+  GDS        -0.281/+1.874  -0.281/0        +0.002    0         0      n/a
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -64,4 +65,6 @@ trial at the tree stage with one buffer level below small clock gates
 release-1.2 (runs/release-1.1.rst): setup is the sign-off command's on
 core_clk (net_clk from the flow's final report) and hold is the worst of
 any clock, the sign-off command's for release-1.1 and the flow's for
-release-1.2.
+release-1.2. route10 is a trial with a 200 um far-register reach and a
+0.1 ns setup margin (runs/route10.rst); its setup is the sign-off
+command's, its hold the flow's.
