@@ -60,7 +60,10 @@ The misses, each with what limits it:
   same TAG decoder path; its whole run: SIGNOFF FAIL, 27 checks passed,
   slack failed on that endpoint alone), so main keeps 250 um and builds
   release 1.1. The path is 10.9 ns of logic through one-strength gates on
-  long wires, and its slack moved by about 0.4 ns between the two layouts.
+  long wires, and its slack moved by about 0.4 ns between the two layouts;
+  a trial with a 0.1 ns setup margin in repair (run route10) ended at
+  -0.281 ns on it, so it needs a fix in the path itself (a pipeline stage
+  or repair on the routed database).
 - Own checks, with the sign-off capacitance factor at the slow corner:
   core_clk insertion 2.771 ns and scan_clk 2.868 ns (limit 2.7), core_clk
   and scan_clk skew 0.753 ns (limit 0.6), and the macro group 0.263 ns
