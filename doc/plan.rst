@@ -324,6 +324,17 @@ clock checks therefore carry the same factors, and sg13g2_buf_1 is not
 used. In release 1.1 the same path met setup by 0.345 ns, and the flow's
 final figure equalled the sign-off command's.
 
+That path still held 10.9 ns of logic: scan_slot selected 69 bits of count
+and time from eight slots spread over the release buffer, and the selected
+bits were compared with the frame's. Its slack moved by about 0.6 ns from
+layout to layout (+0.345 ns in release 1.1, -0.037 ns in release 1.2 and
+-0.281 ns in run route10). The TAG decoder now compares all eight slots with
+the frame in every cycle and registers the eight results, and the scan
+selects one registered bit with the slot's state. The frame fields change
+only while a byte is taken and a slot's fields only at the decoder's own
+commit, so the registered result equals the live one in every cycle of the
+scan, which an assertion checks in the testbench.
+
 Input ports are repaired for hold to 0.40 ns at global route, against
 0.15 ns for register paths. In release 1.0 the pps input read +0.155 ns of
 fast-corner hold at global route and -0.071 ns in sign-off: its two long
@@ -475,8 +486,9 @@ own moves, a register more than 250 um from its clock driver gets an
 sg13g2_buf_8 beside it, shared with the other far registers of the same
 net within 100 um. Release 1.1 left one pin 252 um out at 169 ps, while
 every other register clock pin read under 120 ps. A reach of 200 um
-(release 1.2) met the limit on every pin, but that layout missed setup by
-0.037 ns on one endpoint, so the reach stays at 250 um.
+(release 1.2 and run route10) met the limit on every pin, and is used since
+the duplicate search of the TAG decoder, the only path that those layouts
+missed, was registered (section 6).
 
 8.1 Shift clocking
 ------------------

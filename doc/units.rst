@@ -251,7 +251,10 @@ FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
 the last byte. An item's value is its length in bits rounded up to whole
 bytes, an "est" item numbered outside 1 to 64 is skipped as unknown, and a
 "deti" item too short for the fields that its flags announce is an ETI
-error. AF bytes pass an input register. af_ready is low while that register
+error. The duplicate search reads one slot a cycle in the Sums phase. Each
+slot's count, seconds and ticks are compared with the frame's a cycle
+ahead, for all eight slots at once, and the slot's state is read in the
+cycle of its scan. AF bytes pass an input register. af_ready is low while that register
 is full and a slot word waits for wr_ready, so a long run of reads holds the
 AF stream.
 

@@ -149,10 +149,10 @@ set cts_arm_limit     400.0
 set level_step        0.17
 # A register farther than this from its clock driver gets a buffer beside
 # it. At 250 um, release 1.1 left one pin 252 um out at 169 ps (typical).
-# Release 1.2 took 200 um and met the slew limit on every pin, but its
-# layout, different from the tree stage on, missed setup by 0.037 ns on
-# one endpoint, where release 1.1 met it by 0.345 ns. 250 um is kept.
-set clock_sink_reach  250.0
+# Release 1.2 and run route10 took 200 um and met the slew limit on every
+# pin; they missed setup only on the TAG decoder's duplicate search, which
+# now compares the slots a cycle ahead of the scan.
+set clock_sink_reach  200.0
 set clock_sink_group  100.0
 set far_sink_cell     sg13g2_buf_8
 
@@ -224,7 +224,9 @@ set port_hold_setup_reserve 2.0
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjust      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_threads     8
+# Detailed routing's threads, fixed so that a run repeats exactly; a trial
+# beside another run may take fewer by ROUTE_THREADS
+set route_threads     [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set antenna_cell      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin    30

@@ -150,6 +150,8 @@ module vigor_tag_decoder (
   logic [23:0] horizon_sum_ticks;
   logic [56:0] release_time;
   logic [56:0] horizon_time;
+  logic [7:0]  field_match_now;
+  logic [7:0]  field_match;
   logic        same_frame;
   logic [2:0]  scan_slot;
   logic        duplicate;
@@ -340,11 +342,35 @@ module vigor_tag_decoder (
     .sum_ticks   (horizon_sum_ticks)
   );
 
-  // Duplicate search, one slot a cycle
-  assign same_frame = (slot_state[2*scan_slot +: 2] == 2'd2)
-                   && (slot_count[13*scan_slot +: 13] == frame_count)
-                   && (slot_seconds[32*scan_slot +: 32] == frame_seconds)
-                   && (slot_ticks[24*scan_slot +: 24] == frame_ticks);
+  // Duplicate search, one slot a cycle. Each slot's count and time are
+  // compared with the frame's for all eight slots at once and registered, so
+  // that the scan selects one registered bit instead of 69 slot bits. The
+  // frame fields change only while a byte is taken, which stops at the
+  // packet's last byte, and a slot's fields change only at this decoder's
+  // commit in Decide; so from the first Word1 cycle on, the registered match
+  // equals the live comparison through Sums. The slot state is read live.
+  for (genvar s = 0; s < 8; s++) begin : g_match
+    assign field_match_now[s] = (slot_count[13*s +: 13] == frame_count)
+                             && (slot_seconds[32*s +: 32] == frame_seconds)
+                             && (slot_ticks[24*s +: 24] == frame_ticks);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_match <= '0;
+    end else begin
+      field_match <= field_match_now;
+    end
+  end
+
+  assign same_frame = (slot_state[2*scan_slot +: 2] == 2'd2) && field_match[scan_slot];
+
+  // The registered match equals the live comparison wherever the scan reads it
+  always_ff @(posedge clk) begin
+    if (rst_n && (phase == Sums)) begin
+      field_match_current : assert (field_match == field_match_now);
+    end
+  end
 
   // Packet parse
   always_ff @(posedge clk or negedge rst_n) begin
