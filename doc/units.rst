@@ -251,8 +251,8 @@ FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
 the last byte. An item's value is its length in bits rounded up to whole
 bytes, an "est" item numbered outside 1 to 64 is skipped as unknown, and a
 "deti" item too short for the fields that its flags announce is an ETI
-error. The duplicate search reads one slot a cycle in the Sums phase. Each
-slot's count, seconds and ticks are compared with the frame's a cycle
+error. The duplicate search reads one slot a cycle in the Sums phase.
+Each slot's count, seconds and ticks are compared with the frame's a cycle
 ahead, for all eight slots at once, and the slot's state is read in the
 cycle of its scan. AF bytes pass an input register. af_ready is low while that register
 is full and a slot word waits for wr_ready, so a long run of reads holds the
@@ -273,7 +273,8 @@ cycle it is requested, and a write to the same macro waits (wr_ready low).
 read_start marks a full slot as reading, free returns a slot to free.
 rd_data comes from the macro read two cycles before and holds until the next
 read. The commit fields of each slot are loaded through the slot's own
-vigor_clock_gate.
+vigor_clock_gate, and only at a commit to that slot. The TAG decoder's
+duplicate search relies on that.
 
 3.5 vigor_local_time
 --------------------

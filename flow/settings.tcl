@@ -224,8 +224,9 @@ set port_hold_setup_reserve 2.0
 # Routing
 # ----------------------------------------------------------------------------
 set route_adjust      {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# Detailed routing's threads, fixed so that a run repeats exactly; a trial
-# beside another run may take fewer by ROUTE_THREADS
+# Detailed routing's threads. Every recorded run uses 8, so that it repeats
+# exactly. ROUTE_THREADS lowers the count for a trial beside another run,
+# which then does not repeat a recorded run.
 set route_threads     [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 set antenna_cell      sg13g2_antennanp
 set antenna_iterations 5

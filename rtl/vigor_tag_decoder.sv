@@ -360,17 +360,16 @@ module vigor_tag_decoder (
       field_match <= '0;
     end else begin
       field_match <= field_match_now;
+
+      // The registered match equals the live comparison wherever the scan
+      // reads it
+      if (phase == Sums) begin
+        field_match_current : assert (field_match == field_match_now);
+      end
     end
   end
 
   assign same_frame = (slot_state[2*scan_slot +: 2] == 2'd2) && field_match[scan_slot];
-
-  // The registered match equals the live comparison wherever the scan reads it
-  always_ff @(posedge clk) begin
-    if (rst_n && (phase == Sums)) begin
-      field_match_current : assert (field_match == field_match_now);
-    end
-  end
 
   // Packet parse
   always_ff @(posedge clk or negedge rst_n) begin
