@@ -11,8 +11,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. Each finding below gives the failing case, its severity, the fix now
 in the plan or the reason for none, and the test or run that covers it. Runs
 are named by their bench plusarg (``test=NAME``). Findings 17 to 22 come
-from a second review of the plan. Findings 23 onwards come from a review
-of the sub-channel interleaving plan.
+from a second review of the plan. Findings 23 to 31 come from a review of
+the sub-channel interleaving plan, and findings 32 to 36 from a review of
+the TAG decoder's registered duplicate search (specification, section 6).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -254,3 +255,46 @@ of the sub-channel interleaving plan.
      - The table contract (no overlap, Z above zero, S + Z at most 864) is
        stated and asserted at table_*.
      - Assertion in the top bench over every run.
+   * - 32
+     - The scan_slot induction proof fails on the new RTL. Yosys stops on the
+       edge-triggered slot-match assertion, and that assertion cannot be
+       proved on the decoder alone, whose slot fields are free inputs.
+     - Serious
+     - The proof removes that one assertion before lowering its own
+       invariant.
+     - make proofs in CI, both variants proven at induction length 1.
+   * - 33
+     - The registered match must equal the live comparison in every Sums
+       cycle: after reset, for packets that stop before Sums, with stalls on
+       wr_ready in Word0 and Word1, with slots claimed, released or freed
+       during the scan, and for back-to-back packets.
+     - None
+     - None needed. The frame fields are final from the first Flush cycle,
+       and a slot's fields load only at a commit, one cycle after Decide.
+       The slot state is still read live, so the duplicate flag, every
+       event and the phase timing are unchanged.
+     - Assertion field_match_current in every bench run. It fails
+       test=errors on a copy that loads the register only in Idle.
+   * - 34
+     - The assertion read rst_n as a synchronous condition, which Verilator
+       flags with -Wall.
+     - Minor
+     - The assertion sits in the else branch of the register's reset.
+     - Lint of the unit, and the same failing copy as finding 33.
+   * - 35
+     - The release buffer's part of the contract is not written down, so a
+       later change that loads slot fields outside a commit would break the
+       search unseen.
+     - Minor
+     - The units document states that a slot's fields load only at a commit
+       to that slot, and that the search relies on it.
+     - The assertion of finding 33.
+   * - 36
+     - The reset value of the match register is never read, since the
+       register loads in every cycle and is read only in Sums. A lost-reset
+       mutant there changes no output.
+     - Minor
+     - Accepted. The register keeps its reset like every other flop of the
+       unit.
+     - The sign-off command's mutant check, which sets aside a mutant that
+       its proof shows to change no output.

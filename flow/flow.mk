@@ -132,8 +132,8 @@ $(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
 	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
 $(STAMPS)/8_eco: $(FLOW_OUT)/8_route.odb FORCE
 	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl)
-$(STAMPS)/9_final: $(FLOW_OUT)/8_route.odb FORCE
-	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
+$(STAMPS)/9_final: $(FLOW_OUT)/8_eco.odb FORCE
+	$(call stamp,$(FLOW_OUT)/8_eco.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
 
 $(FLOW_OUT)/6_cts.odb: $(STAMPS)/6_cts
 	$(call TIMED,6_cts) $(OPENROAD) -log $(FLOW_OUT)/logs/6_cts.log flow/scripts/cts.tcl
@@ -149,8 +149,7 @@ $(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
 # session ends with a trial route that names the held nets in the way, and
 # the route session releases them and routes only the touched nets. It
 # stops on a changed held net, a router marker on a rerouted net, an
-# antenna or an open net in its own extraction. It still stopped in run
-# eco1, so the final database is built without it.
+# antenna or an open net in its own extraction.
 $(FLOW_OUT)/8_eco.odb: $(STAMPS)/8_eco
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(FLOW_OUT)/logs/8_route_extract.log flow/scripts/extract.tcl
 	ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=repair $(call TIMED,8_eco_repair) \

@@ -32,11 +32,9 @@ dict for {layer adjust} $route_adjust {
 # ----------------------------------------------------------------------------
 # Routed loads are up to a third above the global-route estimate, so slew,
 # capacitance and hold are repaired once more on extracted parasitics
-source $platform_dir/setRC.tcl
+source flow/scripts/rc.tcl
 set_wire_rc -clock {*}$clock_wire_rc
-foreach corner $corners {
-  read_spef -corner $corner $out/$from.spef
-}
+read_corner_spefs $out/$from.spef
 set ::clock_tree_built 1
 read_sdc $out/$from.sdc
 set_propagated_clock [all_clocks]
@@ -78,22 +76,36 @@ proc log_summary {label fields} {
   flush $eco_log
 }
 
-# Each net's wire as its opcode stream, and each net's pins with their
+# Each net's wire as its sorted shapes, and each net's pins with their
 # cells' masters and places. A net whose pins differ from the snapshot is
-# rerouted, and a net whose wire differs was rerouted.
+# rerouted, and a net whose shapes differ was rerouted. Shapes are compared
+# rather than the wire's opcodes, since the router writes held clock wires
+# back without their TAPER marks (902 nets in run eco1, no shape changed).
 proc wire_signatures {} {
   set signatures [dict create]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    set signature {}
-    set count [$wire count]
-    for {set index 0} {$index < $count} {incr index} {
-      lappend signature [$wire getOpcode $index] [$wire getData $index]
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set name [expr {$via ne "NULL" ? [$via getName] : [[$shape getVia] getName]}]
+        } else {
+          set name [[$shape getTechLayer] getName]
+        }
+        lappend shapes "$name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
     }
-    dict set signatures [$net getName] $signature
+    dict set signatures [$net getName] [lsort $shapes]
   }
   return $signatures
 }
@@ -436,12 +448,18 @@ if {$step eq "repair"} {
   write_list $out/reports/${stage}_touched.txt $touched
   write_db $out/${stage}_repair.odb
 
-  route_nets $touched $eco_probe_iterations
-  set markers [read_markers $out/reports/${stage}_drc.rpt]
-  set own [eco_markers $markers [name_set $touched] [name_set $changed]]
-  set blockers [blocking_nets $markers [name_set $touched] [name_set $changed]]
+  # A layout with nothing to repair passes through unrouted
+  set markers {}
+  set own {}
+  set blockers {}
+  if {[llength $touched]} {
+    route_nets $touched $eco_probe_iterations
+    set markers [read_markers $out/reports/${stage}_drc.rpt]
+    set own [eco_markers $markers [name_set $touched] [name_set $changed]]
+    set blockers [blocking_nets $markers [name_set $touched] [name_set $changed]]
+    file rename -force $out/reports/${stage}_drc.rpt $out/reports/${stage}_trial_drc.rpt
+  }
   write_list $out/reports/${stage}_blockers.txt $blockers
-  file rename -force $out/reports/${stage}_drc.rpt $out/reports/${stage}_trial_drc.rpt
   log_summary repair [list placed [llength $changed] touched [llength $touched] \
     trial_markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
     blockers [llength $blockers]]
@@ -465,7 +483,11 @@ if {$step eq "repair"} {
     }
   }
   set routed [concat $touched $blockers]
-  route_nets $routed $eco_route_iterations
+  set markers {}
+  if {[llength $routed]} {
+    route_nets $routed $eco_route_iterations
+    set markers [read_markers $out/reports/${stage}_drc.rpt]
+  }
 
   # Nets outside the routed set must keep their wires exactly
   set routed_set [name_set $routed]
@@ -476,7 +498,6 @@ if {$step eq "repair"} {
       lappend stray $name
     }
   }
-  set markers [read_markers $out/reports/${stage}_drc.rpt]
   set own [eco_markers $markers $routed_set [name_set $changed]]
   set antennas [check_antennas -report_file $out/reports/${stage}_antennas.txt]
   set routed_ok [design_is_routed -verbose]
@@ -490,9 +511,7 @@ if {$step eq "repair"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/${stage}_check.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/${stage}_check.spef
-  }
+  read_corner_spefs $out/${stage}_check.spef
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
   report_clock_slack $out/reports/${stage}_slack.txt slow
   report_clock_slack $out/reports/${stage}_slack_fast.txt fast

@@ -5,7 +5,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/clock_tree.tcl
 read_kit
-read_db $out/8_route.odb
+read_db $out/8_eco.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -49,7 +49,7 @@ report_design_area
 write_db $out/9_final.odb
 write_def $out/9_final.def
 write_verilog $out/9_final.v -remove_cells $fill_cells
-file copy -force $out/8_route.sdc $out/9_final.sdc
+file copy -force $out/8_eco.sdc $out/9_final.sdc
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics

@@ -83,11 +83,18 @@ Release 1.0 (commit 309b4d1, runs/release-1.0.rst) stood at setup
 ## RTL freeze and outline
 
 The RTL was frozen at commit 3bab3cd and the outline fixed from its placed
-area at 52% utilization. One change followed, with review finding 20 as its
-reason: the time interleaver delays each sub-channel on its own (commit
-89c988c, reviewed before the RTL, findings 23 to 31). It added 5.4% of
-synthesized cell area, and the placed utilization went from 52.04% to 52.40%
-on the same outline. Barring sg13g2_buf_1 took it to 52.73% (release-1.1).
+area at 52% utilization. Two changes followed. The first, with review
+finding 20 as its reason, makes the time interleaver delay each sub-channel
+on its own (commit 89c988c, reviewed before the RTL, findings 23 to 31). It
+added 5.4% of synthesized cell area, and the placed utilization went from
+52.04% to 52.40% on the same outline. Barring sg13g2_buf_1 took it to
+52.73% (release-1.1). The second registers the TAG decoder's duplicate
+search (commits a279231 and 30eed63, review findings 32 to 36). Its reason
+is the sign-off timing report of that path: 10.9 ns of logic from scan_slot
+to the duplicate flag, which met setup by 0.345 ns in release 1.1 and missed
+by 0.037 ns in release 1.2 and by 0.281 ns in run route10. The change added
+633 um2 of synthesized cell area, and the placed area of release-1.3 is
+2,255 um2 over release-1.1's (52.75% against 52.73%).
 
 | Item | Value |
 |---|---|
