@@ -356,8 +356,10 @@ proc route_nets {names iterations} {
   give_guides $held
 }
 
-# Held signal nets named in a marker with a routed net or an ECO cell.
-# Clock nets are never released.
+# Held nets named in a marker with a routed net or an ECO cell. A clock
+# leaf net without the trunk rule is released too: held, it was shorted on
+# Metal2 by a rerouted signal net in runs eco1 and eco3. Trunk nets are
+# never released.
 proc blocking_nets {markers routed cells} {
   set block [ord::get_db_block]
   set blockers {}
@@ -368,7 +370,7 @@ proc blocking_nets {markers routed cells} {
       }
       set name [string range $source 4 end]
       set net [$block findNet $name]
-      if {$net eq "NULL" || [dict exists $routed $name] || [$net getSigType] in {POWER GROUND CLOCK} ||
+      if {$net eq "NULL" || [dict exists $routed $name] || [$net getSigType] in {POWER GROUND} ||
           [$net getNonDefaultRule] ne "NULL"} {
         continue
       }
