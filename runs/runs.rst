@@ -39,6 +39,9 @@ Area is the standard-cell area of the stage's database.
    rel-1.1   dc32c43   GDS        +0.345/+1.917  0/0             +0.040    0         0      1.61
    rel-1.2   7b5f373   GDS        -0.037/+1.879  -0.037/0        +0.006    0         0      1.61
    route10   f717dc6+  GDS        -0.281/+1.874  -0.281/0        +0.002    0         0      n/a
+   route11   a279231+  GDS        -0.366/+1.404  -1.320/0        -0.009    0         0      1.61
+   rel-1.3   30eed63   GDS        +0.549/+1.642  0/0             -0.031    0         0      1.62
+   eco3      3a603a8   ECO, final +0.550/+1.642  0/0             +0.039    n/a       0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -67,4 +70,10 @@ core_clk (net_clk from the flow's final report) and hold is the worst of
 any clock, the sign-off command's for release-1.1 and the flow's for
 release-1.2. route10 is a trial with a 200 um far-register reach and a
 0.1 ns setup margin (runs/route10.rst); its setup is the sign-off
-command's, its hold the flow's.
+command's, its hold the flow's. From route11 on the TAG decoder's duplicate
+search is registered and the reach is 200 um. route11 is a trial with a
+0.1 ns setup margin at six threads, and rel-1.3 is run release-1.3
+(runs/release-1.3.rst); both give the flow's final figures, which equal
+the sign-off command's. eco3 is the ECO stage on rel-1.3's routed layout
+(runs/eco3.rst), with the flow's final figures after it; its DRC column
+counts the router's markers on rerouted nets.

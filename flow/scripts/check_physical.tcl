@@ -11,11 +11,14 @@ set max_hold_pct  [setting MAX_HOLD_PCT 10.0]
 set max_util_pct  [setting MAX_UTIL_PCT 70.0]
 set chip_layer    [setting CHIP_LAYER TopMetal2]
 set chip_cut      [setting CHIP_CUT TopVia2]
-# Each repair stage up to the one checked must have left its list
+# Each repair stage up to the one checked must have left its list. The
+# ECO lists every cell it added or resized, of which its hold cells are
+# the ones named hold.
 set hold_lists {}
-foreach repair {6_cts 7_groute} {
+foreach {repair list pattern} {6_cts hold_cells * 7_groute hold_cells * 7_groute port_hold_cells *
+                               8_eco cells hold*} {
   if {[string range $stage 0 0] >= [string range $repair 0 0]} {
-    lappend hold_lists $out/reports/${repair}_hold_cells.txt
+    lappend hold_lists [list $out/reports/${repair}_$list.txt $pattern]
   }
 }
 set failures 0
@@ -28,7 +31,7 @@ proc verdict {item passed detail} {
   }
 }
 
-foreach file [concat $out/$stage.odb $hold_lists] {
+foreach file [concat $out/$stage.odb [lmap entry $hold_lists {lindex $entry 0}]] {
   if {![file exists $file]} {
     puts "FAIL input $file is missing"
     exit 1
@@ -68,11 +71,12 @@ verdict utilization [expr {$utilization <= $max_util_pct}] \
 # The repair steps list the cells they inserted; those still present count
 set hold_area 0.0
 set hold_count 0
-foreach file $hold_lists {
+foreach entry $hold_lists {
+  lassign $entry file pattern
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
     set name [lindex $line 0]
-    if {$name eq ""} {
+    if {$name eq "" || ![string match $pattern $name]} {
       continue
     }
     set inst [$block findInst $name]
