@@ -344,6 +344,17 @@ slower than extraction gave. A port under the margin gets delay cells
 slack remain. In release 1.1 16 ports took 18 such cells, and the
 pps input met hold by 0.393 ns at the fast corner.
 
+Hold repaired at global route can still be lost to extraction: in
+release-1.3 two register paths with 0.34 ns of clock skew lost about
+0.18 ns and missed by up to 0.031 ns. The ECO stage therefore follows
+detailed routing. It extracts the routed layout, repairs slew,
+capacitance, fanout and hold (0.03 ns margin) with the sign-off
+capacitance factors, and reroutes only the nets of new or resized cells
+and the held nets that block them, clock leaf nets included. Clock trunk
+nets and every other wire stay as routed, which the stage checks shape by
+shape. In release-1.4 it added 15 hold cells and 7 fanout buffers and
+resized one gate, and rerouted 65 nets.
+
 7 Floorplan
 ===========
 
