@@ -11,13 +11,14 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,463 instances
+2,657.34 um in IHP SG13G2. Its final netlist holds 76,272 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run release-1.1, which built
-commit dc32c43 from a clean checkout with ``make signoff``: every stage
-to the final layout, the views, the sign-off command and the project's
-own checks. A table that names another run says so.
+chip. The figures in this document are from run release-1.4, which built
+the layout of commit f6a178b from a clean checkout with ``make signoff``:
+every stage to the final layout with the ECO, the views, the sign-off
+command and the project's own checks. A table or figure that names
+another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -86,7 +87,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release-1.1)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release-1.4)
 
 .. table:: Signal pins
 
@@ -204,46 +205,46 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release-1.1)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release-1.4)
 
 .. table:: Clock insertion delay
 
    ======== ===== ====== ======== ========
    Clock    Mode  Corner Min (ns) Max (ns)
    ======== ===== ====== ======== ========
-   core_clk func  slow   0.912    2.597
-   net_clk  func  slow   0.847    1.003
-   ref_clk  func  slow   1.137    1.329
-   core_clk func  fast   0.419    1.264
-   net_clk  func  fast   0.383    0.461
-   ref_clk  func  fast   0.534    0.626
-   scan_clk shift slow   0.915    2.600
-   scan_clk shift fast   0.423    1.267
+   core_clk func  slow   0.935    2.528
+   net_clk  func  slow   0.843    1.028
+   ref_clk  func  slow   1.077    1.109
+   core_clk func  fast   0.434    1.229
+   net_clk  func  fast   0.372    0.481
+   ref_clk  func  fast   0.514    0.538
+   scan_clk shift slow   0.938    2.531
+   scan_clk shift fast   0.438    1.233
    ======== ===== ====== ======== ========
 
 .. end generated clocks table
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release-1.1
+corner and the skew at 0.6 ns. The register latencies of run release-1.4
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release-1.1
+.. table:: Insertion delay against the cap, slow corner, run release-1.4
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,633     2.771       2.418      0.753       -0.071
-   net_clk    func   1,503      1.099       1.082      0.159       1.601
-   ref_clk    func   158        1.454       1.278      0.200       1.246
-   scan_clk   shift  12,294     2.868       2.505      0.753       -0.168
+   core_clk   func   10,641     2.699       2.270      0.708       0.001
+   net_clk    func   1,503      1.124       1.084      0.190       1.576
+   ref_clk    func   158        1.229       1.213      0.033       1.471
+   scan_clk   shift  12,302     2.786       2.355      0.708       -0.086
    ========== ====== ========== =========== ========== =========== ==========
 
-core_clk is 0.071 ns and scan_clk 0.168 ns over the cap, and both are over
-the 0.6 ns skew limit (section 8).
+core_clk meets the cap with 1 ps to spare and scan_clk is 0.086 ns over
+it. Both are over the 0.6 ns skew limit (section 8).
 
 3.2 Port registers
 ------------------
@@ -265,20 +266,20 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release-1.1)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release-1.4)
 
 .. table:: Port budget references
 
-   ======== ===== ====== ========= ======== ================================================================
+   ======== ===== ====== ========= ======== ==============================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
-   ======== ===== ====== ========= ======== ================================================================
-   net_clk  func  slow   1.028     1.028    u_reply_fifo.read_binary[4]$_DFFE_PN0P_/CLK
-   core_clk func  slow   2.302     2.302    u_encoder.u_table.fields[466]$_DFF_P_/CLK
-   net_clk  func  fast   0.458     0.458    u_edi_fifo.storage[1][66]$_DFFE_PP_/CLK
-   core_clk func  fast   1.053     1.053    u_encoder.u_table.fields[405]$_DFF_P_/CLK
-   scan_clk shift slow   2.384     2.384    u_tag_decoder.in_value$_DFFE_PN0P_/CLK
-   scan_clk shift fast   1.080     1.080    u_time_interleaver.g_owner[1].g_lane[5].owner_q[5]$_DFF_PN0_/CLK
-   ======== ===== ====== ========= ======== ================================================================
+   ======== ===== ====== ========= ======== ==============================================
+   net_clk  func  slow   1.031     1.031    u_edi_fifo.storage[3][36]$_DFFE_PP_/CLK
+   core_clk func  slow   2.161     2.161    u_rs_decoder.erasure_list[380]$_DFF_PN0_/CLK
+   net_clk  func  fast   0.458     0.458    u_config_fifo.storage[6][6]$_DFFE_PP_/CLK
+   core_clk func  fast   0.981     0.981    u_time_interleaver.class_bits[786]$_DFF_P_/CLK
+   scan_clk shift slow   2.242     2.242    u_encoder.u_table.fields[74]$_DFF_P_/CLK
+   scan_clk shift fast   1.011     1.011    u_rs_decoder.erasure_list[260]$_DFF_PN0_/CLK
+   ======== ===== ====== ========= ======== ==============================================
 
 .. end generated references table
 
@@ -288,19 +289,19 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run release-1.1 at the slow corner.
+of run release-1.4 at the slow corner.
 
-.. table:: Skew schedule, run release-1.1
+.. table:: Skew schedule, run release-1.4
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.268          1.005 to 1.152
+   macros       -1.15        0.15 ns       1.120          1.030 to 1.146
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.418
-ns). The earliest macro pin lies 0.263 ns before the target, outside the
-tolerance (section 8). The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
+The offset counts from the mean latency of the core_clk registers (2.270
+ns). The earliest macro pin lies 0.090 ns before the target, inside the
+tolerance. The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
 of hold at the slow corner, and the early clock removes most hold repair
 on them and gives each read about 1 ns more. The schedule lies wholly
 inside the block. The chip must not add delay between the core_clk port
@@ -387,21 +388,21 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release-1.1. Chain n runs from
-scan_in[n] to scan_out[n], and a shift takes 1,792 scan_clk cycles, the
+the next table from the scan report of run release-1.4. Chain n runs from
+scan_in[n] to scan_out[n], and a shift takes 1,788 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release-1.1
+.. table:: Scan chains, run release-1.4
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
    ====== =========== ======== ===========================
-   0      core_clk    1,792    scan_in[0], scan_out[0]
-   1      core_clk    1,777    scan_in[1], scan_out[1]
-   2      core_clk    1,766    scan_in[2], scan_out[2]
-   3      core_clk    1,767    scan_in[3], scan_out[3]
-   4      core_clk    1,766    scan_in[4], scan_out[4]
-   5      core_clk    1,765    scan_in[5], scan_out[5]
+   0      core_clk    1,788    scan_in[0], scan_out[0]
+   1      core_clk    1,785    scan_in[1], scan_out[1]
+   2      core_clk    1,769    scan_in[2], scan_out[2]
+   3      core_clk    1,768    scan_in[3], scan_out[3]
+   4      core_clk    1,768    scan_in[4], scan_out[4]
+   5      core_clk    1,763    scan_in[5], scan_out[5]
    6      net_clk     1,503    scan_in[6], scan_out[6]
    7      ref_clk     158      scan_in[7], scan_out[7]
    ====== =========== ======== ===========================

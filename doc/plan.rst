@@ -523,35 +523,35 @@ latest register would pass core_clk's latest register. The window is
 therefore set by the core_clk tree, and the other two trees only have to
 fall inside it.
 
-The trees of run release-1.1 at the slow corner, with the sign-off
+The trees of run release-1.4 at the slow corner, with the sign-off
 capacitance factor of 1.12, are given in the next table. The scan_clk
 arrival at each mux output was measured on the final database with its
 extracted parasitics. The register windows are the scan_clk rows of the
 final tree report of the same run, and the tree latency is the register
 window less the mux arrival.
 
-.. table:: Shift clocking, slow corner, run release-1.1
+.. table:: Shift clocking, slow corner, run release-1.4
 
    ========== ============== ======== ============ ============ ================
    Tree       scan_clk at    Balance  Tree min     Tree max     scan_clk window
               mux (ns)       cells    (ns)         (ns)         (ns)
    ========== ============== ======== ============ ============ ================
-   core_clk   0.369          0        1.746        2.499        2.115 to 2.868
-   net_clk    1.575          3        0.713        0.872        2.288 to 2.447
-   ref_clk    1.508          5        1.013        1.213        2.521 to 2.721
+   core_clk   0.361          0        1.717        2.425        2.078 to 2.786
+   net_clk    1.479          3        0.708        0.897        2.187 to 2.376
+   ref_clk    1.401          4        0.948        0.981        2.349 to 2.382
    ========== ============== ======== ============ ============ ================
 
-The net_clk branch holds three sg13g2_dlygate4sd1_1 cells, and the ref_clk
-branch four of them and one sg13g2_buf_2. Both trees lie inside the
-core_clk window, as the balance intends. The 12,294 registers of run
-release-1.1 span 2.115 to 2.868 ns, which is 0.753 ns wide and ends
-0.168 ns over the cap. Both misses come from the core_clk tree alone,
-whose registers already spread 0.753 ns from the mux. At the tree stage
-of the same run, with the placement estimate and the same factor, the
-core_clk tree spread 0.633 ns and ended at 2.760 ns, so the miss was
-present before routing and cannot be removed by balance on the other two
-branches. Release 1.0, measured without the factor, spanned 2.123 to
-2.769 ns.
+The net_clk branch holds three balance cells and the ref_clk branch four.
+Both trees lie inside the core_clk window, as the balance intends. The
+12,302 registers of run release-1.4 span 2.078 to 2.786 ns, which is
+0.708 ns wide and ends 0.086 ns over the cap. Both misses come from the
+core_clk tree alone, whose registers already spread 0.708 ns from the mux.
+At the tree stage of the same run, with the placement estimate and the
+same factor, the core_clk tree spread 0.702 ns, so the miss was present
+before routing and cannot be removed by balance on the other two
+branches. In func, core_clk's own registers span 1.991 to 2.699 ns and
+meet the cap by 1 ps. Release 1.1, with a 250 um far-register reach,
+spanned 2.115 to 2.868 ns in shift.
 
 9 Power
 =======
