@@ -251,10 +251,10 @@ it. Both are over the 0.6 ns skew limit (section 8).
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run release-1.1 the
-largest offsets at the slow corner were 0.088 ns on core_clk (76 port
-registers), 0.130 ns on net_clk (27) and 0.015 ns on ref_clk (1), against
-0.5 ns, and 0.258 ns on scan_clk in shift (125), against 1.2 ns. The mean
+command measures their offsets from the mean. In run release-1.4 the
+largest offsets at the slow corner were 0.214 ns on core_clk (76 port
+registers), 0.019 ns on net_clk (27) and 0.001 ns on ref_clk (1), against
+0.5 ns, and 0.411 ns on scan_clk in shift (125), against 1.2 ns. The mean
 latencies of section 3.3 come from the hand-off SDC of the same run.
 
 3.3 Budget references
@@ -334,10 +334,10 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release-1.1 the sign-off IR
-check gave 0.083% on VDD and 0.107% on VSS, with every strap fed; the
-power check gave 55.7 mW on the workload at the typical corner. The rest of the 3% is left
-to the chip's grid and bumps. The block's result holds
+each rail for the chip as a whole. In run release-1.4 the sign-off IR
+check gave 0.081% on VDD and 0.088% on VSS, with every strap fed, and the
+power check gave 55.2 mW on the workload at the typical corner. The rest
+of the 3% is left to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
 
 6 Resets and modes
@@ -424,29 +424,24 @@ SRAM, not the arrays.
 8 Known misses
 ==============
 
-The block is not signed off. The misses of run release-1.1, from the
-sign-off command and the project's own clock checks on the same layout,
-are given in the next table. Each stands in the project's pending list with
-its cause.
+The block is not signed off. The sign-off command passed every check in
+run release-1.4, and the project's own clock check misses the figures in
+the next table on the same layout. Each stands in the project's pending
+list with its cause.
 
-.. table:: Known misses, run release-1.1
+.. table:: Known misses, run release-1.4
 
    ============================ ========== ============================================ ===================
    Item                         Limit      Figure                                       Source
    ============================ ========== ============================================ ===================
-   Clock slew, typical corner   150 ps     168.6 ps on one register clock pin           sign-off clocks
-   core_clk insertion delay     2.7 ns     2.771 ns                                     own check-clocks
-   core_clk skew                0.6 ns     0.753 ns                                     own check-clocks
-   scan_clk insertion delay     2.7 ns     2.868 ns                                     own check-clocks
-   scan_clk skew                0.6 ns     0.753 ns                                     own check-clocks
-   Macro schedule               0.15 ns    0.263 ns early at the earliest pin           own check-clocks
+   core_clk skew                0.6 ns     0.708 ns (1.991 to 2.699 ns)                 own check-clocks
+   scan_clk insertion delay     2.7 ns     2.786 ns                                     own check-clocks
+   scan_clk skew                0.6 ns     0.708 ns (2.078 to 2.786 ns)                 own check-clocks
    ============================ ========== ============================================ ===================
 
-Setup and hold pass in both modes at every corner (setup +0.345 ns at the
-slow corner, hold +0.040 ns at the fast corner in shift and +0.063 ns in
-func), as do all recovery and removal checks. The slew miss is on
-slot_seconds[223] of the release buffer, a register 252 um from its leaf
-buffer; it does not touch the ports. The clock figures are measured with
-the sign-off capacitance factor of 1.12 at the slow corner; release 1.0,
-measured without it, read 2.683 ns for core_clk. A chip that balances its
+Setup and hold pass in both modes at every corner (setup +0.550 ns at the
+slow corner, hold +0.039 ns at the fast corner in func and in shift), as
+do all recovery and removal checks. core_clk meets the insertion cap with
+1 ps to spare. The clock figures are measured with the sign-off
+capacitance factor of 1.12 at the slow corner. A chip that balances its
 own taps against these trees must allow for the latencies of section 3.1.

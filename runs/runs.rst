@@ -42,6 +42,7 @@ Area is the standard-cell area of the stage's database.
    route11   a279231+  GDS        -0.366/+1.404  -1.320/0        -0.009    0         0      1.61
    rel-1.3   30eed63   GDS        +0.549/+1.642  0/0             -0.031    0         0      1.62
    eco3      3a603a8   ECO, final +0.550/+1.642  0/0             +0.039    n/a       0      1.62
+   rel-1.4   3a603a8   GDS, ECO   +0.550/+1.642  0/0             +0.039    0         0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -76,4 +77,6 @@ search is registered and the reach is 200 um. route11 is a trial with a
 (runs/release-1.3.rst); both give the flow's final figures, which equal
 the sign-off command's. eco3 is the ECO stage on rel-1.3's routed layout
 (runs/eco3.rst), with the flow's final figures after it; its DRC column
-counts the router's markers on rerouted nets.
+counts the router's markers on rerouted nets. rel-1.4 is run release-1.4
+(runs/release-1.4.rst), the first with the ECO stage in the chain; its
+setup and hold are the sign-off command's (SIGNOFF PASS).
