@@ -501,6 +501,25 @@ every other register clock pin read under 120 ps. A reach of 200 um
 the duplicate search of the TAG decoder, the only path that those layouts
 missed, was registered (section 6).
 
+The tree builder hangs core_clk's ungated registers on one leaf of the
+clock gates' tree and builds their H-tree over the whole core from there,
+so branches differ by up to three buffer levels. In release 1.4 that left
+the registers 0.708 ns apart on the routed layout, the latest behind a
+0.9 mm arm in the north-west and the earliest eleven levels from the mux
+against fourteen. After the far-register buffers, the tree stage therefore
+balances branches at their ends, on the placement estimate. A branch with
+registers more than 0.12 ns over the rest is hung from a buffer of the same
+clock gate's tree that is earlier by the excess, within 400 um and with
+room under the fanout limit; a branch whose registers all lie more than
+0.5 ns under the latest gets one buffer among its loads, as long as its
+own latest stays 0.1 ns under the ceiling. The highest branch is moved or
+padded first, and the rounds repeat with new estimates. The macro branch
+then lags until its mean lies 0.10 ns above the schedule's target, which
+is what the macro pins lost against the register mean from the tree stage
+to the routed layout in release 1.4. The three trials behind these steps
+are in the record of runs cts1 to cts3; at the tree stage of release-1.4's
+placement they took core_clk from 1.893 to 2.594 ns to 1.967 to 2.436 ns.
+
 8.1 Shift clocking
 ------------------
 

@@ -43,6 +43,9 @@ Area is the standard-cell area of the stage's database.
    rel-1.3   30eed63   GDS        +0.549/+1.642  0/0             -0.031    0         0      1.62
    eco3      3a603a8   ECO, final +0.550/+1.642  0/0             +0.039    n/a       0      1.62
    rel-1.4   3a603a8   GDS, ECO   +0.550/+1.642  0/0             +0.039    0         0      1.62
+   cts1      83767cb+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
+   cts2      83767cb+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
+   cts3      83767cb+  clock tree +0.022/+0.568  0/0             +0.379    n/a       n/a    n/a
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -80,3 +83,8 @@ the sign-off command's. eco3 is the ECO stage on rel-1.3's routed layout
 counts the router's markers on rerouted nets. rel-1.4 is run release-1.4
 (runs/release-1.4.rst), the first with the ECO stage in the chain; its
 setup and hold are the sign-off command's (SIGNOFF PASS).
+
+cts1 to cts3 are trials of the tree stage on release-1.4's placement
+(runs/cts3.rst): cts1 and cts2 stopped at the tree report, ahead of
+repair, and cts3 gives the tree stage's slack after repair, on the
+placement estimate.
