@@ -193,26 +193,6 @@ set fine_window       0.05
 set fine_cell         sg13g2_buf_2
 set fine_step         0.09
 set trim_limit        0.18
-# Branch balance of core_clk at the tree stage, on placement estimates:
-# late branches are hung earlier until none is late_cut over the rest, and
-# early branches are padded to within pad_window of the latest register.
-# Run cts3 at the tree stage (release-1.4 placement) moved three branches
-# and padded one: 1.967 to 2.436 ns, against 1.893 to 2.594 ns before. The
-# macro branch then trails the schedule's target by macro_drift, which is
-# what the macro pins lost against the register mean from the tree stage
-# to the routed layout in release 1.4 (0.065 and 0.033 ns).
-set pad_window        0.50
-set pad_margin        0.03
-set pad_need          0.03
-set pad_room          0.10
-set pad_rounds        4
-set pad_cell          sg13g2_buf_8
-set late_cut          0.12
-set late_rounds       3
-set late_slack        0.02
-set late_tolerance    0.06
-set macro_drift       0.10
-set macro_lag_window  0.05
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree

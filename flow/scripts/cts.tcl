@@ -402,281 +402,6 @@ foreach clock {core_clk net_clk ref_clk} {
 puts "Register tree attachments moved one level up: $lifted"
 
 # ----------------------------------------------------------------------------
-# Far registers
-# ----------------------------------------------------------------------------
-# In release 1.0 eight register clock pins broke the 150 ps slew limit at
-# the typical corner, 355 to 650 um from the leaf buffer that drove them
-# (the release buffer's slot fields). A register farther than
-# clock_sink_reach from its driver gets a buffer beside it, shared with the
-# other far registers of its net within clock_sink_group of it.
-set far_buffers 0
-set far_registers 0
-foreach net [clock_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set far {}
-  foreach iterm [input_iterms $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[is_tree_cell $master] || [$master isBlock]} {
-      continue
-    }
-    if {[distance $driver $iterm] > [dbu $clock_sink_reach]} {
-      lappend far $iterm
-    }
-  }
-  while {[llength $far]} {
-    set first [lindex $far 0]
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      if {[distance $first $iterm] <= [dbu $clock_sink_group]} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
-    }
-    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
-    insert_ahead $group $far_sink_cell clockfar_$far_buffers $x $y
-    incr far_buffers
-    incr far_registers [llength $group]
-    set far $rest
-  }
-}
-puts "Far registers given a buffer of their own: $far_registers, on $far_buffers buffers"
-global_connect
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Late branches
-# ----------------------------------------------------------------------------
-# The ungated registers' tree hangs on one leaf of the clock gates' tree and
-# spans the core from there. In release 1.4 its north-west arms were the
-# latest registers (2.60 to 2.70 ns on the routed layout), behind a 0.9 mm
-# arm back to the west. The ceiling is the latest register less late_cut,
-# and the floor lies pad_window under it. A branch with registers over the
-# ceiling, whose earliest register stays over the floor once moved, is hung
-# from a buffer of the same clock gate's tree that is earlier by the
-# excess, within the arm limit and with room. The highest such branch moves
-# first; a move that left its registers under the floor is taken back.
-proc tree_parent {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {![is_tree_cell [$inst getMaster]] || [string match sg13g2_mux2_* $master]} {
-    return ""
-  }
-  set input [$inst findITerm [expr {$master eq $::gate_cell ? "CLK" : "A"}]]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return ""
-  }
-  return [$input getNet]
-}
-
-# The clock gate or root mux above a tree net, past any buffers. A branch
-# moves only within its domain, or a move would gate or ungate registers.
-proc gate_domain {net} {
-  while {$net ne "" && $net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-# Earliest and latest register below each tree net, by net id
-proc branch_bounds {clock} {
-  set bounds [dict create]
-  dict for {pin ns} [dict get [register_latencies slow] $clock] {
-    set sta_pin [sta::find_pin $pin]
-    set inst [sta::sta_to_db_inst [$sta_pin instance]]
-    set net [[$inst findITerm [get_name [$sta_pin port]]] getNet]
-    while {$net ne "" && $net ne "NULL"} {
-      set id [$net getId]
-      if {[dict exists $bounds $id]} {
-        lassign [dict get $bounds $id] low high
-        dict set bounds $id [list [expr {min($low, $ns)}] [expr {max($high, $ns)}]]
-      } else {
-        dict set bounds $id [list $ns $ns]
-      }
-      set net [tree_parent $net]
-    }
-  }
-  return $bounds
-}
-
-estimate_parasitics -placement
-lassign [spread [dict values [dict get [register_latencies slow] core_clk]]] late_low late_mean late_high
-set late_ceiling [expr {$late_high - $late_cut}]
-set late_floor [expr {$late_ceiling - $pad_window}]
-puts [format "core_clk before late moves: %.3f to %.3f ns, ceiling %.3f, floor %.3f" \
-  $late_low $late_high $late_ceiling $late_floor]
-set late_moves {}
-for {set round 0} {$round < $late_rounds} {incr round} {
-  estimate_parasitics -placement
-  set bounds [branch_bounds core_clk]
-  # Buffers of the core_clk tree by output arrival
-  set candidates {}
-  foreach net [clock_nets] {
-    if {![dict exists $bounds [$net getId]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
-        [llength [input_iterms $net]] >= $cts_max_fanout} {
-      continue
-    }
-    set arrival [output_arrival [$driver getInst] core_clk]
-    if {$arrival ne ""} {
-      lappend candidates [list $driver $arrival [gate_domain $net]]
-    }
-  }
-  set covered [dict create]
-  set moved 0
-  foreach net [clock_nets] {
-    set id [$net getId]
-    if {![dict exists $bounds $id]} {
-      continue
-    }
-    set parent [tree_parent $net]
-    if {$parent ne "" && [dict exists $covered [$parent getId]]} {
-      dict set covered $id 1
-      continue
-    }
-    lassign [dict get $bounds $id] low high
-    set excess [expr {$high - $late_ceiling}]
-    if {$excess <= 0.0 || $low - $excess < $late_floor || $parent eq ""} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set feeder [$parent getFirstOutput]
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] || $feeder eq "NULL"} {
-      continue
-    }
-    set feed_arrival [output_arrival [$feeder getInst] core_clk]
-    if {$feed_arrival eq ""} {
-      continue
-    }
-    set target [expr {$feed_arrival - $excess - $late_slack}]
-    set input [[$driver getInst] findITerm A]
-    set domain [gate_domain $net]
-    set best ""
-    set best_error 1e9
-    foreach entry $candidates {
-      lassign $entry candidate arrival candidate_domain
-      set error [expr {abs($arrival - $target)}]
-      if {$error > $late_tolerance || $error >= $best_error || $candidate eq $feeder ||
-          $candidate_domain ne $domain || $domain eq "" ||
-          [llength [input_iterms [$candidate getNet]]] >= $cts_max_fanout ||
-          [distance $candidate $input] > [dbu $cts_arm_limit]} {
-        continue
-      }
-      set best $candidate
-      set best_error $error
-    }
-    if {$best ne ""} {
-      lappend late_moves [$driver getInst] $parent
-      $input disconnect
-      $input connect [$best getNet]
-      dict set covered $id 1
-      incr moved
-    }
-  }
-  puts "Late branches, round $round: $moved moved"
-  if {!$moved} {
-    break
-  }
-}
-estimate_parasitics -placement
-set bounds [branch_bounds core_clk]
-set undone 0
-foreach {inst old_net} $late_moves {
-  set net [[output_iterm $inst] getNet]
-  if {[dict exists $bounds [$net getId]] && [lindex [dict get $bounds [$net getId]] 0] < $late_floor - $pad_need} {
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect $old_net
-    incr undone
-  }
-}
-estimate_parasitics -placement
-lassign [spread [dict values [dict get [register_latencies slow] core_clk]]] late_low late_mean late_high
-puts [format "Late branches moved: %d (%d taken back); core_clk %.3f to %.3f ns" \
-  [expr {[llength $late_moves] / 2 - $undone}] $undone $late_low $late_high]
-
-# ----------------------------------------------------------------------------
-# Early branches
-# ----------------------------------------------------------------------------
-# The tree builder's levels differ by up to three buffers between branches.
-# In release 1.4 core_clk registers lay from 1.991 to 2.699 ns on the routed
-# layout (0.708 ns against the 0.6 ns limit): 244 gated registers under
-# 2.10 ns, eleven levels from the root, against thirteen or fourteen for the
-# latest. A branch whose registers all lie more than pad_need under the
-# floor (the latest register less pad_window), and whose latest register
-# stays pad_room under the ceiling (the latest less pad_margin), gets one
-# buffer among its loads. The highest such branch is padded first, and the
-# rounds repeat with new estimates, so that no register passes the ceiling.
-
-estimate_parasitics -placement
-lassign [spread [dict values [dict get [register_latencies slow] core_clk]]] pad_low pad_mean pad_high
-set pad_floor [expr {$pad_high - $pad_window}]
-set pad_ceiling [expr {$pad_high - $pad_margin}]
-puts [format "core_clk before padding: %.3f to %.3f ns, floor %.3f, ceiling %.3f" \
-  $pad_low $pad_high $pad_floor $pad_ceiling]
-set padded_total 0
-for {set round 0} {$round < $pad_rounds} {incr round} {
-  estimate_parasitics -placement
-  set bounds [branch_bounds core_clk]
-  set chosen {}
-  set covered [dict create]
-  foreach net [clock_nets] {
-    set id [$net getId]
-    if {![dict exists $bounds $id]} {
-      continue
-    }
-    set parent [tree_parent $net]
-    if {$parent ne "" && [dict exists $covered [$parent getId]]} {
-      dict set covered $id 1
-      continue
-    }
-    lassign [dict get $bounds $id] low high
-    if {$pad_floor - $low >= $pad_need && $pad_ceiling - $high >= $pad_room} {
-      lappend chosen $net
-      dict set covered $id 1
-    }
-  }
-  if {![llength $chosen]} {
-    break
-  }
-  foreach net $chosen {
-    set driver [[$net getFirstOutput] getInst]
-    set master [[$driver getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
-      set master $pad_cell
-    }
-    set loads [input_iterms $net]
-    lassign [centre_of [lmap iterm $loads {iterm_point $iterm}]] x y
-    insert_ahead $loads $master clockpad_${round}_$padded_total $x $y
-    incr padded_total
-  }
-  puts "Padding round $round: [llength $chosen] branches"
-}
-estimate_parasitics -placement
-lassign [spread [dict values [dict get [register_latencies slow] core_clk]]] pad_low pad_mean pad_high
-puts [format "Early branches padded: %d buffers; core_clk %.3f to %.3f ns" $padded_total $pad_low $pad_high]
-
-# ----------------------------------------------------------------------------
 # Macro branch
 # ----------------------------------------------------------------------------
 # The branch leaves the core_clk mux ahead of the register levels. One
@@ -884,19 +609,6 @@ for {set index 0} {$index < $group_index} {incr index} {
 }
 balance core_clk macro_gap [list delay_ahead [[$block findInst core_clk_root] findITerm A] $lead_cell] \
   $lead_margin
-
-# The padding of early branches lifts the register mean, and from the tree
-# stage to the routed layout the macro pins came 0.065 ns earlier and the
-# register mean 0.033 ns later in release 1.4. The macro branch is delayed
-# until its mean lies macro_drift above the schedule's target, within half
-# a delay cell.
-proc macro_lag {} {
-  global lead macro_drift
-  set means [tree_means slow]
-  return [expr {[dict get $means core_clk core_clk] - $lead + $macro_drift - [dict get $means core_clk macros]}]
-}
-balance macro_clock_root macro_lag [list delay_ahead [[$block findInst macro_clock_root] findITerm A] $lead_cell] \
-  $macro_lag_window
 foreach clock {net_clk ref_clk} {
   set mux [$block findInst [dict get $clock_roots $clock]]
   balance scan_clk_$clock [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $balance_cell] \
@@ -904,6 +616,53 @@ foreach clock {net_clk ref_clk} {
   balance scan_clk_${clock}_fine [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $fine_cell] \
     $fine_window $fine_step
 }
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# In release 1.0 eight register clock pins broke the 150 ps slew limit at
+# the typical corner, 355 to 650 um from the leaf buffer that drove them
+# (the release buffer's slot fields). A register farther than
+# clock_sink_reach from its driver gets a buffer beside it, shared with the
+# other far registers of its net within clock_sink_group of it.
+set far_buffers 0
+set far_registers 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set far {}
+  foreach iterm [input_iterms $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[is_tree_cell $master] || [$master isBlock]} {
+      continue
+    }
+    if {[distance $driver $iterm] > [dbu $clock_sink_reach]} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    set first [lindex $far 0]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $first $iterm] <= [dbu $clock_sink_group]} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+    insert_ahead $group $far_sink_cell clockfar_$far_buffers $x $y
+    incr far_buffers
+    incr far_registers [llength $group]
+    set far $rest
+  }
+}
+puts "Far registers given a buffer of their own: $far_registers, on $far_buffers buffers"
 global_connect
 detailed_placement
 
