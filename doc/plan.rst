@@ -506,19 +506,17 @@ clock gates' tree and builds their H-tree over the whole core from there,
 so branches differ by up to three buffer levels. In release 1.4 that left
 the registers 0.708 ns apart on the routed layout, the latest behind a
 0.9 mm arm in the north-west and the earliest eleven levels from the mux
-against fourteen. After the far-register buffers, the tree stage therefore
-balances branches at their ends, on the placement estimate. A branch with
-registers more than 0.12 ns over the rest is hung from a buffer of the same
-clock gate's tree that is earlier by the excess, within 400 um and with
-room under the fanout limit; a branch whose registers all lie more than
-0.5 ns under the latest gets one buffer among its loads, as long as its
-own latest stays 0.1 ns under the ceiling. The highest branch is moved or
-padded first, and the rounds repeat with new estimates. The macro branch
-then lags until its mean lies 0.10 ns above the schedule's target, which
-is what the macro pins lost against the register mean from the tree stage
-to the routed layout in release 1.4. The three trials behind these steps
-are in the record of runs cts1 to cts3; at the tree stage of release-1.4's
-placement they took core_clk from 1.893 to 2.594 ns to 1.967 to 2.436 ns.
+against fourteen. Balancing the branches at the tree stage (runs cts1 to
+cts3) narrowed the estimate to 0.469 ns, but the routed layout of the same
+flow (run route12) read 0.733 ns: routing moves single branches by up to
+0.1 ns, so the tree stage cannot hold the window. The ECO stage therefore
+pads early branches on the routed layout, with its extracted parasitics
+and the sign-off capacitance factor. A leaf net whose core_clk registers
+all lie more than 0.02 ns under the floor (the latest register less
+0.55 ns) gets one sg13g2_buf_8 among its loads for each 0.09 ns of the
+shortfall, at most two, as long as its own latest register stays 0.03 ns
+under the latest. The highest such net is padded first. Trunk nets keep
+their wires; only the padded leaf nets and the new ones are routed again.
 
 8.1 Shift clocking
 ------------------

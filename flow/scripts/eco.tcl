@@ -420,6 +420,117 @@ set eco_route_iterations 8
 set eco_dont_use    {sg13g2_buf_1}
 set_dont_use [concat $dont_use $eco_dont_use]
 
+# Early clock branches. The tree stage balances core_clk on the placement
+# estimate, and routing moved single branches by up to 0.1 ns: release-1.4's
+# registers lay from 1.991 to 2.699 ns on the routed layout, 0.708 ns
+# against the 0.6 ns skew limit, with 244 registers under 2.10 ns. A leaf
+# net (no trunk rule, so its wires may be redone) whose registers all lie
+# more than eco_pad_need under the floor, the latest register less
+# eco_pad_window, gets one buffer among its loads for each eco_pad_step of
+# the shortfall, at most eco_pad_most, as long as its own latest register
+# stays under the ceiling, the latest less eco_pad_margin. The highest such
+# net is padded first. Trunk nets keep their wires.
+# The net that feeds a tree net's driver, or empty at a root mux or where
+# the driver is no tree cell
+proc tree_parent {net} {
+  global gate_cell
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![is_tree_cell [$inst getMaster]] || [string match sg13g2_mux2_* $master]} {
+    return ""
+  }
+  set input [$inst findITerm [expr {$master eq $gate_cell ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [$input getNet]
+}
+
+# Earliest and latest register latency below each tree net, by net id
+proc branch_bounds {latencies} {
+  set bounds [dict create]
+  dict for {pin ns} $latencies {
+    set sta_pin [sta::find_pin $pin]
+    set inst [sta::sta_to_db_inst [$sta_pin instance]]
+    set net [[$inst findITerm [get_name [$sta_pin port]]] getNet]
+    while {$net ne "" && $net ne "NULL"} {
+      set id [$net getId]
+      if {[dict exists $bounds $id]} {
+        lassign [dict get $bounds $id] low high
+        dict set bounds $id [list [expr {min($low, $ns)}] [expr {max($high, $ns)}]]
+      } else {
+        dict set bounds $id [list $ns $ns]
+      }
+      set net [tree_parent $net]
+    }
+  }
+  return $bounds
+}
+
+set eco_pad_clock  core_clk
+set eco_pad_window 0.55
+set eco_pad_margin 0.03
+set eco_pad_need   0.02
+set eco_pad_step   0.09
+set eco_pad_most   2
+set eco_pad_cell   sg13g2_buf_8
+
+proc pad_early_branches {} {
+  global eco_pad_clock eco_pad_window eco_pad_margin eco_pad_need eco_pad_step eco_pad_most eco_pad_cell
+  set latencies [dict get [register_latencies slow] $eco_pad_clock]
+  lassign [spread [dict values $latencies]] low mean high
+  set floor [expr {$high - $eco_pad_window}]
+  set ceiling [expr {$high - $eco_pad_margin}]
+  set bounds [branch_bounds $latencies]
+  set chosen {}
+  set covered [dict create]
+  foreach net [clock_nets] {
+    set id [$net getId]
+    if {![dict exists $bounds $id]} {
+      continue
+    }
+    set parent [tree_parent $net]
+    if {$parent ne "" && [dict exists $covered [$parent getId]]} {
+      dict set covered $id 1
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    lassign [dict get $bounds $id] branch_low branch_high
+    set need [expr {$floor - $branch_low}]
+    if {$need < $eco_pad_need} {
+      continue
+    }
+    set count [expr {min($eco_pad_most, int(ceil($need / $eco_pad_step)))}]
+    while {$count > 0 && $branch_high + $count * $eco_pad_step > $ceiling} {
+      incr count -1
+    }
+    if {$count} {
+      lappend chosen $net $count
+      dict set covered $id 1
+    }
+  }
+  set names {}
+  foreach {net count} $chosen {
+    set loads [input_iterms $net]
+    lassign [centre_of [lmap iterm $loads {iterm_point $iterm}]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name clockpad_[llength $names]
+      set buffer [insert_ahead $loads $eco_pad_cell $name $x $y]
+      lappend names $name
+      set loads [list [$buffer findITerm A]]
+    }
+  }
+  puts [format "Early branches: %s from %.3f to %.3f ns, floor %.3f; %d nets padded with %d buffers" \
+    $eco_pad_clock $low $high $floor [expr {[llength $chosen] / 2}] [llength $names]]
+  return [list [expr {[llength $chosen] / 2}] [llength $names]]
+}
+
 if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Repair and trial route
@@ -433,6 +544,8 @@ if {$step eq "repair"} {
   set cells [cell_snapshot]
   set pins [pin_signatures]
   global_route -start_incremental
+  lassign [pad_early_branches] padded_nets padded_cells
+  log_summary padding [list nets $padded_nets buffers $padded_cells]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
     -allow_setup_violations
