@@ -80,9 +80,16 @@ target, so the committed step inserts only past half a cell (0.05 ns).
 After repair, cts3 had setup +0.022 ns on core_clk (release-1.4's tree
 stage: -0.033 ns) and 4,109 hold cells (4,076).
 
-Taken into the flow
-===================
+Taken into the flow, and out again
+==================================
 
-cts3's steps, with the macro branch's lag window at 0.05 ns, are in the
-tree stage from commit 497c9c8. Run release-1.5 builds the whole layout
-with them; its record gives the routed figures.
+cts3's steps, with the macro branch's lag window at 0.05 ns, went into the
+tree stage in commit 497c9c8, and run route12 built the whole layout with
+them from an empty build folder (runs/route12.rst). Its tree stage read
+1.993 to 2.462 ns and its global route 2.113 to 2.660 ns, but the routed
+layout read 2.005 to 2.738 ns (0.733 ns) with the own clock check:
+routing moved other branches by up to 0.1 ns, and the latest registers
+were then on a branch that the step had not touched. That is worse than
+release-1.4 on both insertion and skew, so commit cdebce6 took the steps
+out again. A balance on the placement estimate cannot hold the window
+through routing at this size.
