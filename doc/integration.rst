@@ -11,14 +11,15 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,272 instances
+2,657.34 um in IHP SG13G2. Its final netlist holds 76,417 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run release-1.4, which built
-the layout of commit f6a178b from a clean checkout with ``make signoff``:
-every stage to the final layout with the ECO, the views, the sign-off
-command and the project's own checks. A table or figure that names
-another run says so.
+chip. The figures in this document are from run eco4, which ran
+``make signoff`` on release-1.4's build folder with the ECO stage of
+commit be40dae: the ECO with its clock padding, the final layout, the
+views, the sign-off command and the project's own checks. Main from
+be40dae builds the same layout from a clean checkout. A table or figure
+that names another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -87,7 +88,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release-1.4)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run eco4)
 
 .. table:: Signal pins
 
@@ -205,7 +206,7 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release-1.4)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run eco4)
 
 .. table:: Clock insertion delay
 
@@ -226,25 +227,26 @@ scan_clk is set by the SRAM clock pins, which are scheduled early
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release-1.4
+corner and the skew at 0.6 ns. The register latencies of run eco4
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release-1.4
+.. table:: Insertion delay against the cap, slow corner, run eco4
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,641     2.699       2.270      0.708       0.001
+   core_clk   func   10,641     2.699       2.284      0.574       0.001
    net_clk    func   1,503      1.124       1.084      0.190       1.576
    ref_clk    func   158        1.229       1.213      0.033       1.471
-   scan_clk   shift  12,302     2.786       2.355      0.708       -0.086
+   scan_clk   shift  12,302     2.786       2.367      0.600       -0.086
    ========== ====== ========== =========== ========== =========== ==========
 
 core_clk meets the cap with 1 ps to spare and scan_clk is 0.086 ns over
-it. Both are over the 0.6 ns skew limit (section 8).
+it. Both meet the 0.6 ns skew limit, scan_clk by under a picosecond
+(2.187 to 2.786 ns; section 8 of the specification).
 
 3.2 Port registers
 ------------------
@@ -266,20 +268,20 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release-1.4)
+.. begin generated references table (flow/scripts/view_pins.tcl, run eco4)
 
 .. table:: Port budget references
 
-   ======== ===== ====== ========= ======== ==============================================
+   ======== ===== ====== ========= ======== =================================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
-   ======== ===== ====== ========= ======== ==============================================
+   ======== ===== ====== ========= ======== =================================================
    net_clk  func  slow   1.031     1.031    u_edi_fifo.storage[3][36]$_DFFE_PP_/CLK
-   core_clk func  slow   2.161     2.161    u_rs_decoder.erasure_list[380]$_DFF_PN0_/CLK
+   core_clk func  slow   2.174     2.174    u_encoder.u_codeword.spare_word[7]$_SDFF_PP0_/CLK
    net_clk  func  fast   0.458     0.458    u_config_fifo.storage[6][6]$_DFFE_PP_/CLK
-   core_clk func  fast   0.981     0.981    u_time_interleaver.class_bits[786]$_DFF_P_/CLK
-   scan_clk shift slow   2.242     2.242    u_encoder.u_table.fields[74]$_DFF_P_/CLK
-   scan_clk shift fast   1.011     1.011    u_rs_decoder.erasure_list[260]$_DFF_PN0_/CLK
-   ======== ===== ====== ========= ======== ==============================================
+   core_clk func  fast   0.986     0.986    u_rs_decoder.g_lambda[27].entry[3]$_DFF_PN0_/CLK
+   scan_clk shift slow   2.253     2.253    u_encoder.u_table.fields[1929]$_DFF_P_/CLK
+   scan_clk shift fast   1.015     1.015    u_time_interleaver.class_bits[297]$_DFF_P_/CLK
+   ======== ===== ====== ========= ======== =================================================
 
 .. end generated references table
 
@@ -289,18 +291,18 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run release-1.4 at the slow corner.
+of run eco4 at the slow corner.
 
-.. table:: Skew schedule, run release-1.4
+.. table:: Skew schedule, run eco4
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.120          1.030 to 1.146
+   macros       -1.15        0.15 ns       1.134          1.030 to 1.146
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.270
-ns). The earliest macro pin lies 0.090 ns before the target, inside the
+The offset counts from the mean latency of the core_clk registers (2.284
+ns). The earliest macro pin lies 0.104 ns before the target, inside the
 tolerance. The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
 of hold at the slow corner, and the early clock removes most hold repair
 on them and gives each read about 1 ns more. The schedule lies wholly
@@ -388,11 +390,11 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release-1.4. Chain n runs from
+the next table from the scan report of run eco4. Chain n runs from
 scan_in[n] to scan_out[n], and a shift takes 1,788 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release-1.4
+.. table:: Scan chains, run eco4
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
@@ -425,23 +427,22 @@ SRAM, not the arrays.
 ==============
 
 The block is not signed off. The sign-off command passed every check in
-run release-1.4, and the project's own clock check misses the figures in
-the next table on the same layout. Each stands in the project's pending
-list with its cause.
+run eco4, and the project's own clock check misses the figure in the next
+table on the same layout. It stands in the project's pending list with
+its cause.
 
-.. table:: Known misses, run release-1.4
+.. table:: Known misses, run eco4
 
    ============================ ========== ============================================ ===================
    Item                         Limit      Figure                                       Source
    ============================ ========== ============================================ ===================
-   core_clk skew                0.6 ns     0.708 ns (1.991 to 2.699 ns)                 own check-clocks
    scan_clk insertion delay     2.7 ns     2.786 ns                                     own check-clocks
-   scan_clk skew                0.6 ns     0.708 ns (2.078 to 2.786 ns)                 own check-clocks
    ============================ ========== ============================================ ===================
 
 Setup and hold pass in both modes at every corner (setup +0.550 ns at the
 slow corner, hold +0.039 ns at the fast corner in func and in shift), as
 do all recovery and removal checks. core_clk meets the insertion cap with
-1 ps to spare. The clock figures are measured with the sign-off
+1 ps to spare, and core_clk and scan_clk meet the skew limit, scan_clk by
+under a picosecond. The clock figures are measured with the sign-off
 capacitance factor of 1.12 at the slow corner. A chip that balances its
 own taps against these trees must allow for the latencies of section 3.1.

@@ -353,7 +353,10 @@ capacitance factors, and reroutes only the nets of new or resized cells
 and the held nets that block them, clock leaf nets included. Clock trunk
 nets and every other wire stay as routed, which the stage checks shape by
 shape. In release-1.4 it added 15 hold cells and 7 fanout buffers and
-resized one gate, and rerouted 65 nets.
+resized one gate, and rerouted 65 nets. Ahead of its repair the stage also
+pads early core_clk leaf nets (section 8); in run eco4 that added 146
+buffers on 120 leaf nets, and with 14 hold cells, 7 fanout buffers and one
+resized gate the stage rerouted 345 nets, with no marker or open.
 
 7 Floorplan
 ===========
@@ -540,35 +543,38 @@ latest register would pass core_clk's latest register. The window is
 therefore set by the core_clk tree, and the other two trees only have to
 fall inside it.
 
-The trees of run release-1.4 at the slow corner, with the sign-off
-capacitance factor of 1.12, are given in the next table. The scan_clk
-arrival at each mux output was measured on the final database with its
-extracted parasitics. The register windows are the scan_clk rows of the
-final tree report of the same run, and the tree latency is the register
-window less the mux arrival.
+The trees of run eco4 at the slow corner, with the sign-off capacitance
+factor of 1.12, are given in the next table. The scan_clk arrival at each
+mux output was measured on release-1.4's final database with its
+extracted parasitics; the ECO stage of eco4 changed no net above the
+leaves, so it holds for eco4. The register windows are the scan_clk rows
+of eco4's final tree report, and the tree latency is the register window
+less the mux arrival.
 
-.. table:: Shift clocking, slow corner, run release-1.4
+.. table:: Shift clocking, slow corner, run eco4
 
    ========== ============== ======== ============ ============ ================
    Tree       scan_clk at    Balance  Tree min     Tree max     scan_clk window
               mux (ns)       cells    (ns)         (ns)         (ns)
    ========== ============== ======== ============ ============ ================
-   core_clk   0.361          0        1.717        2.425        2.078 to 2.786
+   core_clk   0.361          0        1.852        2.425        2.213 to 2.786
    net_clk    1.479          3        0.708        0.897        2.187 to 2.376
    ref_clk    1.401          4        0.948        0.981        2.349 to 2.382
    ========== ============== ======== ============ ============ ================
 
 The net_clk branch holds three balance cells and the ref_clk branch four.
 Both trees lie inside the core_clk window, as the balance intends. The
-12,302 registers of run release-1.4 span 2.078 to 2.786 ns, which is
-0.708 ns wide and ends 0.086 ns over the cap. Both misses come from the
-core_clk tree alone, whose registers already spread 0.708 ns from the mux.
-At the tree stage of the same run, with the placement estimate and the
-same factor, the core_clk tree spread 0.702 ns, so the miss was present
-before routing and cannot be removed by balance on the other two
-branches. In func, core_clk's own registers span 1.991 to 2.699 ns and
-meet the cap by 1 ps. Release 1.1, with a 250 um far-register reach,
-spanned 2.115 to 2.868 ns in shift.
+12,302 registers of run eco4 span 2.187 to 2.786 ns: 0.599 ns, within the
+0.6 ns skew limit by under a picosecond, with the net_clk tree now the
+earliest since the ECO stage padded core_clk's early leaves. The window
+ends 0.086 ns over the 2.7 ns cap. That miss comes from the core_clk tree
+alone: its latest register is at 2.699 ns in func, and scan_clk enters the
+core_clk mux about 0.09 ns after core_clk, behind the scan_clk port's
+94 um wire to the mux and the port buffer that shares it (slew 0.107 ns at
+the mux input against 0.044 ns for core_clk). Padding only adds delay, so
+it cannot bring the late end down. Release 1.4 spanned 2.078 to 2.786 ns
+in shift and release 1.1, with a 250 um far-register reach, 2.115 to
+2.868 ns.
 
 9 Power
 =======
