@@ -253,10 +253,10 @@ it. Both meet the 0.6 ns skew limit, scan_clk by under a picosecond
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run release-1.4 the
-largest offsets at the slow corner were 0.214 ns on core_clk (76 port
+command measures their offsets from the mean. In run eco4 the
+largest offsets at the slow corner were 0.201 ns on core_clk (76 port
 registers), 0.019 ns on net_clk (27) and 0.001 ns on ref_clk (1), against
-0.5 ns, and 0.411 ns on scan_clk in shift (125), against 1.2 ns. The mean
+0.5 ns, and 0.400 ns on scan_clk in shift (125), against 1.2 ns. The mean
 latencies of section 3.3 come from the hand-off SDC of the same run.
 
 3.3 Budget references
@@ -336,9 +336,9 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release-1.4 the sign-off IR
+each rail for the chip as a whole. In run eco4 the sign-off IR
 check gave 0.081% on VDD and 0.088% on VSS, with every strap fed, and the
-power check gave 55.2 mW on the workload at the typical corner. The rest
+power check gave 55.5 mW on the workload at the typical corner. The rest
 of the 3% is left to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
 

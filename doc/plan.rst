@@ -502,7 +502,9 @@ net within 100 um. Release 1.1 left one pin 252 um out at 169 ps, while
 every other register clock pin read under 120 ps. A reach of 200 um
 (release 1.2 and run route10) met the limit on every pin, and is used since
 the duplicate search of the TAG decoder, the only path that those layouts
-missed, was registered (section 6).
+missed, was registered (section 6). In run eco4 the worst register clock pin read
+130.6 ps at the typical corner, u_frag_store.FS0.g_byte[0].u_gate.enable,
+on a leaf net that the ECO stage padded (release 1.4: 75.9 ps).
 
 The tree builder hangs core_clk's ungated registers on one leaf of the
 clock gates' tree and builds their H-tree over the whole core from there,

@@ -99,4 +99,75 @@ rule that they were routed with.
 Sign-off
 ========
 
-See the figures below, from the same run.
+The sign-off command's lines, in the order it printed them::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  bench        18 of 18 items passed, 68 s
+   PASS  antenna      1 of 1 items passed, 177 s
+   PASS  placement    3 of 3 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 197 s
+   PASS  crossings    8 of 8 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 251 s
+   PASS  parasitics   3 of 3 items passed, 258 s
+   PASS  electrical   19 of 19 items passed, 259 s
+   PASS  slack        42 of 42 items passed, 261 s
+   PASS  corners      12 of 12 items passed, 261 s
+   PASS  macros       11 of 11 items passed, 320 s
+   PASS  constrained  19 of 19 items passed, 505 s
+   PASS  clocks       16 of 16 items passed, 505 s
+   PASS  exceptions   3 of 3 items passed, 506 s
+   PASS  sdc          23 of 23 items passed, 506 s
+   PASS  gatesim      24 of 24 items passed, 999 s
+   PASS  power        6 of 6 items passed, 1209 s
+   PASS  routing      6 of 6 items passed, 1284 s
+   PASS  ir           2 of 2 items passed, 1387 s
+   PASS  mutants      2 of 2 items passed, 1519 s
+   PASS  lvs          11 of 11 items passed, 1659 s
+   PASS  rtl          6 of 6 items passed, 1940 s
+   PASS  drc          3 of 3 items passed, 4295 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vigor_mfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures, release-1.4 against eco4
+
+   ============================== ====================== ======================
+   Figure                         release-1.4            eco4
+   ============================== ====================== ======================
+   setup, slow (ns)               +0.550 (desc_legal)    +0.550 (desc_legal)
+   hold, fast (ns)                +0.039 (commit_valid)  +0.039 (commit_valid)
+   clock slew, typical (ps)       75.9                   130.6
+   port skew core/net (ns)        0.214 / 0.019          0.201 / 0.019
+   port skew scan_clk (ns)        0.411                  0.400
+   IR drop VDD / VSS              0.081% / 0.088%        0.081% / 0.088%
+   power, workload (mW)           55.2 (clock 29.5)      55.5 (clock 29.8)
+   cell area (um2)                1,615,330              1,618,755
+   ============================== ====================== ======================
+
+The worst clock slew is now on u_frag_store.FS0.g_byte[0].u_gate.enable,
+a register on a padded leaf, 19 ps under the 150 ps limit.
+
+Own checks, after the sign-off command in the same make::
+
+   PASS func/core_clk/insertion    2.699 ns, limit 2.700 (10641 registers, mean 2.284)
+   PASS func/core_clk/skew         0.574 ns, limit 0.600 (2.126 to 2.699)
+   PASS func/net_clk/insertion     1.124 ns;  skew 0.190 ns (0.934 to 1.124)
+   PASS func/ref_clk/insertion     1.229 ns;  skew 0.033 ns (1.196 to 1.229)
+   PASS func/schedule/macros       1.030 to 1.146 ns against 1.134, worst -0.104, tolerance 0.150
+   FAIL shift/scan_clk/insertion   2.786 ns, limit 2.700 (12302 registers, mean 2.367)
+   PASS shift/scan_clk/skew        0.600 ns, limit 0.600 (2.187 to 2.786)
+   PASS utilization                55.25 %, limit 70.0
+   PASS hold_buffers               4.33 % of cell area, limit 10.00 (4295 cells)
+   PASS topmetal2                  0 shapes
+
+check-views, check-scan (8 chains, 3,768 shift cycles, from two starts)
+and xcheck passed. make signoff therefore ended with an error, from
+check-clocks alone, after 127.8 minutes.

@@ -46,6 +46,8 @@ Area is the standard-cell area of the stage's database.
    cts1      83767cb+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    cts2      83767cb+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    cts3      83767cb+  clock tree +0.022/+0.568  0/0             +0.379    n/a       n/a    n/a
+   route12   497c9c8   route, ECO +0.472/+0.953  0/0             +0.040    0         0      n/a
+   eco4      be40dae   ECO, GDS   +0.550/+1.642  0/0             +0.039    n/a       0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -88,3 +90,9 @@ cts1 to cts3 are trials of the tree stage on release-1.4's placement
 (runs/cts3.rst): cts1 and cts2 stopped at the tree report, ahead of
 repair, and cts3 gives the tree stage's slack after repair, on the
 placement estimate.
+route12 is the whole flow with cts3's branch balance in the tree stage
+(runs/route12.rst); it stopped in the ECO stage on one antenna net, and
+gives the ECO's own figures after its route (net_clk from global route).
+eco4 is make signoff on release-1.4's build folder with the ECO stage's
+clock padding (runs/eco4.rst); its setup and hold are the flow's final
+figures, and its DRC column counts the router's markers on rerouted nets.
