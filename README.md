@@ -24,7 +24,9 @@ project's own clock check now misses one figure: scan_clk insertion
 2.786 ns against 2.7 ns. core_clk skew (0.574 ns) and scan_clk skew
 (0.600 ns, within the limit by under a picosecond) pass, where release 1.4
 missed both at 0.708 ns. Until that script passes as well, the block is
-not signed off.
+not signed off. eco4 is not a whole run from an empty build folder: it
+reran the ECO stage and everything after it on release 1.4's stages up to
+detailed routing, whose inputs main has not changed since.
 
 ## Run eco4
 
