@@ -14,12 +14,12 @@ Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
 2,657.34 um in IHP SG13G2. Its final netlist holds 76,417 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run eco4, which ran
-``make signoff`` on release-1.4's build folder with the ECO stage of
-commit be40dae: the ECO with its clock padding, the final layout, the
-views, the sign-off command and the project's own checks. Main from
-be40dae builds the same layout from a clean checkout. A table or figure
-that names another run says so.
+chip. The figures in this document are from run release6, one whole
+``make signoff`` from an empty build folder at commit 946411d: every flow
+stage with the ECO and its clock padding, the final layout, the views, the
+sign-off command and the project's own checks. Its layout equals that of
+the earlier run release6 byte for byte (every DEF and netlist, and the GDS but
+for its dates). A table or figure that names another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -88,7 +88,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run eco4)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release6)
 
 .. table:: Signal pins
 
@@ -206,7 +206,7 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run eco4)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release6)
 
 .. table:: Clock insertion delay
 
@@ -227,13 +227,13 @@ scan_clk is set by the SRAM clock pins, which are scheduled early
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run eco4
+corner and the skew at 0.6 ns. The register latencies of run release6
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run eco4
+.. table:: Insertion delay against the cap, slow corner, run release6
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
@@ -253,7 +253,7 @@ it. Both meet the 0.6 ns skew limit, scan_clk by under a picosecond
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run eco4 the
+command measures their offsets from the mean. In run release6 the
 largest offsets at the slow corner were 0.201 ns on core_clk (76 port
 registers), 0.019 ns on net_clk (27) and 0.001 ns on ref_clk (1), against
 0.5 ns, and 0.400 ns on scan_clk in shift (125), against 1.2 ns. The mean
@@ -268,7 +268,7 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run eco4)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release6)
 
 .. table:: Port budget references
 
@@ -291,9 +291,9 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run eco4 at the slow corner.
+of run release6 at the slow corner.
 
-.. table:: Skew schedule, run eco4
+.. table:: Skew schedule, run release6
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
@@ -336,7 +336,7 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run eco4 the sign-off IR
+each rail for the chip as a whole. In run release6 the sign-off IR
 check gave 0.081% on VDD and 0.088% on VSS, with every strap fed, and the
 power check gave 55.5 mW on the workload at the typical corner. The rest
 of the 3% is left to the chip's grid and bumps. The block's result holds
@@ -390,11 +390,11 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run eco4. Chain n runs from
+the next table from the scan report of run release6. Chain n runs from
 scan_in[n] to scan_out[n], and a shift takes 1,788 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run eco4
+.. table:: Scan chains, run release6
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
@@ -427,11 +427,11 @@ SRAM, not the arrays.
 ==============
 
 The block is not signed off. The sign-off command passed every check in
-run eco4, and the project's own clock check misses the figure in the next
+run release6, and the project's own clock check misses the figure in the next
 table on the same layout. It stands in the project's pending list with
 its cause.
 
-.. table:: Known misses, run eco4
+.. table:: Known misses, run release6
 
    ============================ ========== ============================================ ===================
    Item                         Limit      Figure                                       Source

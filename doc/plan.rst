@@ -578,6 +578,24 @@ it cannot bring the late end down. Release 1.4 spanned 2.078 to 2.786 ns
 in shift and release 1.1, with a 250 um far-register reach, 2.115 to
 2.868 ns.
 
+Run release6, one whole ``make signoff`` from an empty build folder at
+commit 946411d, built eco4's layout byte for byte, so the figures above
+hold for it. On that layout the core_clk mux (sg13g2_mux2_2, driving two
+sg13g2_buf_16 root buffers, 0.033 pF) takes 0.253 ns from core_clk at A0
+(0.022 ns, slew 0.044 ns) and 0.286 ns from scan_clk at A1 (0.075 ns,
+slew 0.107 ns). Of the 0.087 ns between them, 0.053 ns is the scan_clk
+port's edge and 0.033 ns its slower passage through the mux. A scan_clk
+edge as fast as core_clk's would still leave scan_clk at 2.699 ns, so the
+cap needs core_clk's late end about 0.09 ns lower. That end is 241
+registers over 2.60 ns on 29 leaves, 12 or 13 buffer levels from the
+mux, behind delay buffers that the tree builder inserts to keep the gated
+and ungated registers' trees together; the registers under each such
+buffer span 2.13 to 2.70 ns, so removing one moves both ends. The builder
+without the clock gates' insertion delay (run cts4) put the ungated
+registers 0.61 ns ahead of the gated ones and spread core_clk over
+1.337 ns at the tree stage. A tree whose ungated registers hang nearer the
+root, rather than on one leaf of the gates' tree, was not built.
+
 9 Power
 =======
 

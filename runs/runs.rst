@@ -48,6 +48,8 @@ Area is the standard-cell area of the stage's database.
    cts3      83767cb+  clock tree +0.022/+0.568  0/0             +0.379    n/a       n/a    n/a
    route12   497c9c8   route, ECO +0.472/+0.953  0/0             +0.040    0         0      n/a
    eco4      be40dae   ECO, GDS   +0.550/+1.642  0/0             +0.039    n/a       0      1.62
+   cts4      946411d+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
+   release6  946411d   GDS, ECO   +0.550/+1.642  0/0             +0.039    0         0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -96,3 +98,8 @@ gives the ECO's own figures after its route (net_clk from global route).
 eco4 is make signoff on release-1.4's build folder with the ECO stage's
 clock padding (runs/eco4.rst); its setup and hold are the flow's final
 figures, and its DRC column counts the router's markers on rerouted nets.
+cts4 is a trial of the tree stage on release-1.4's placement without the
+clock gates' insertion delay, stopped at the tree report
+(runs/cts4.rst). release6 is one whole make signoff from an empty build
+folder at 946411d (runs/release6.rst); it built eco4's layout byte for
+byte, and its setup and hold are the sign-off command's (SIGNOFF PASS).

@@ -9,36 +9,38 @@ sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
 flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
 two modes (func, shift), with full scan and clock gating.
 
-![Routed layout of run eco4](runs/final.png)
+![Routed layout of run release6](runs/final.png)
 
-The picture is the routed layout of run eco4 without its fill cells:
+The picture is the routed layout of run release6 without its fill cells:
 the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: not signed off.** Run eco4 is `make signoff` on release 1.4's
-build folder with the ECO stage of commit be40dae, which pads early
-core_clk leaf nets on the routed layout. The sign-off command gave
-SIGNOFF PASS: 28 checks passed and 6 were not applicable. The
-project's own clock check now misses one figure: scan_clk insertion
-2.786 ns against 2.7 ns. core_clk skew (0.574 ns) and scan_clk skew
-(0.600 ns, within the limit by under a picosecond) pass, where release 1.4
-missed both at 0.708 ns. Until that script passes as well, the block is
-not signed off. eco4 is not a whole run from an empty build folder: it
-reran the ECO stage and everything after it on release 1.4's stages up to
-detailed routing, whose inputs main has not changed since.
+**Status: not signed off.** Run release6 is one whole `make signoff` from
+an empty build folder at commit 946411d, ECO stage included. The sign-off
+command gave SIGNOFF PASS: 28 checks passed and 6 were not applicable. The
+project's own clock check misses one figure: scan_clk insertion 2.786 ns
+against 2.7 ns. Every other own check passes, core_clk insertion by 1 ps
+and scan_clk skew (0.600 ns) by under a picosecond. Until check-clocks
+passes as well, the block is not signed off. The scan_clk miss has had six
+attempts, listed below and in signoff/pending with its cause.
 
-## Run eco4
+## Run release6
 
 | Item | Value |
 |---|---|
-| Commit | a worktree of cdebce6 with the ECO stage of be40dae, on a copy of release-1.4's build folder with its dates and stamps; make reran only the extraction of the routed layout, the ECO, the final stage, the views, the sign-off command and the own checks; main from be40dae builds this layout from an empty build folder (the flow repeats byte for byte at its pinned thread counts), but that whole run was not made |
-| Run | eco4, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME, 127.8 minutes, record runs/eco4.rst |
+| Commit | 946411d, a fresh clone, for the whole run |
+| Run | release6, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, 177.7 minutes, record runs/release6.rst |
+| Layout | equal to run eco4's byte for byte (every DEF, netlist and SDC; the GDS and parasitics files but for their dates); runs/signoff.csv, rewritten by --record, did not change |
 | Verdict | SIGNOFF PASS |
-| Checks passed | 28: design, size, structure, bench, antenna, placement, grid, crossings, equiv, coverage, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc, gatesim, power, routing, ir, mutants, lvs, rtl, drc (main and extra rules, 4,295 s), goals |
+| Checks passed | 28: design, size, structure, placement, bench, antenna, grid, crossings, equiv, parasitics, electrical, slack, corners, coverage, macros, sdc, constrained, clocks, exceptions, gatesim, power, routing, ir, mutants, lvs, rtl, drc (main and extra rules, 4,144 s), goals |
 | Not applicable | lock, frozen, rebuilt, levels, faults, record (runs/signoff.csv written from this run) |
 | Own checks | check-clocks: core_clk insertion 2.699 ns and skew 0.574 ns pass, scan_clk skew 0.600 ns passes, scan_clk insertion 2.786 ns fails, skew schedule passes (worst 0.104 ns early); check-physical (utilization 55.25%, hold buffers 4.33%, TopMetal2), check-views, check-scan and xcheck pass |
 | `signoff run --release` | not run, since the own checks do not all pass |
+
+Run eco4 had reached the same layout on a copy of release-1.4's build
+folder, with only the ECO stage and what follows it rerun
+(runs/eco4.rst).
 
 Changes since release 1.4:
 
@@ -55,22 +57,28 @@ Changes since release 1.4:
 The misses, each with what limits it:
 
 - scan_clk insertion 2.786 ns (limit 2.7), own check-clocks with the
-  sign-off capacitance factor at the slow corner (run eco4). In shift the
-  core_clk registers are reached through the core_clk mux, whose scan_clk
-  input arrives about 0.09 ns after core_clk's (the scan_clk port drives a
-  94 um wire to the mux and the port buffer), on top of core_clk's latest
-  register at 2.699 ns. Four attempts on the tree (late leaves to earlier
-  drivers, far registers to nearer leaves, one buffer level below small
-  gates, branch balance at the tree stage in route12) each left the late
-  end where it was or later, and the ECO's padding only adds delay. A
-  faster scan_clk entry to the core_clk mux, or a flatter core_clk tree,
-  was not tried.
+  sign-off capacitance factor at the slow corner (run release6). In shift
+  the core_clk registers are reached through the core_clk mux, whose
+  scan_clk input arrives 0.087 ns after core_clk's: 0.053 ns of the
+  scan_clk port's edge (the port drives a 94 um wire to the mux and the
+  port buffer) and 0.033 ns of its slower passage through the mux. That
+  sits on core_clk's latest register at 2.699 ns, so even a scan_clk edge
+  as fast as core_clk's would leave 2.699 ns, and the cap needs core_clk's
+  late end about 0.09 ns lower. Four attempts on the tree (late leaves to
+  earlier drivers, far registers to nearer leaves, one buffer level below
+  small gates, branch balance at the tree stage in route12) left the late
+  end where it was or later, the ECO's padding only adds delay, and the
+  tree builder without the clock gates' insertion delay (run cts4) spread
+  core_clk over 1.337 ns at the tree stage. A tree whose ungated registers
+  hang nearer the root, rather than on one leaf of the gates' tree, was
+  not built.
 - Setup holds for this layout, not for every layout of this flow. Run
   route11, the same RTL with a 0.1 ns setup margin in repair, missed setup
   by 0.366 ns on the path from u_tag_decoder.first to the release buffer's
   write data, where one-strength NOR gates drove long wires at slews over
-  1 ns; the same path met setup in release-1.4 and eco4. A change ahead of
-  detailed routing gives a new layout, whose setup must be read again.
+  1 ns; the same path met setup in release-1.4, eco4 and release6. A
+  change ahead of detailed routing gives a new layout, whose setup must be
+  read again.
 - The ECO stage has no antenna repair of its own and stops on any antenna
   net left after its route: run route12 stopped there on one net.
 - scan_clk skew passes by under a picosecond (2.187 to 2.786 ns), its early
@@ -134,8 +142,8 @@ by 0.037 ns in release 1.2 and by 0.281 ns in run route10. The change added
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.75% (release-1.4; eco4 reuses its placement) |
-| Placed cells | 66,676 (release-1.4), 1,040 of them tie cells |
+| Placed utilization | 52.75% (release-1.4; release6 made the same placement) |
+| Placed cells | 66,676 (release-1.4 and release6), 1,040 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
 and by stage is in the specification (section 7) and comes
@@ -150,36 +158,36 @@ signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | +0.550 ns (u_encoder.desc_legal); every mode and corner meets | eco4 (signoff slack) | met |
-| Hold, fast corner | >= 0 | +0.039 ns in func and in shift (commit_valid) | eco4 (signoff slack) | met |
-| Recovery and removal | >= 0 | met in both modes | eco4 (signoff slack) | met |
-| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | eco4 (signoff sdc) | met |
-| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | eco4 (signoff sdc, clocks) | met |
-| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.201 ns (limit 0.5) | eco4 (signoff sdc, clocks) | met |
-| 1PPS input delay | 30 ns | in the SDC | eco4 (signoff sdc) | met |
-| Clock slew | Liberty's and 150 ps at the typical corner | 130.6 ps at worst over 12,302 register clock pins (u_frag_store.FS0.g_byte[0].u_gate.enable, behind the ECO's clock padding; release-1.4 had 75.9 ps) | eco4 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.699, net_clk 1.124, ref_clk 1.229, scan_clk 2.786 ns (slow corner with the sign-off factor) | own check-clocks on eco4 | open (scan_clk) |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.574, net_clk 0.190, ref_clk 0.033, scan_clk 0.600 ns (2.187 to 2.786, within the limit by under a picosecond) | own check-clocks on eco4 | met |
-| Skew schedule groups | within 150 ps | macro group 1.030 to 1.146 ns against 1.134, 0.104 ns early at worst | own check-clocks on eco4 | met |
-| Hold buffers | < 10% of cell area | 4.33% (4,295 cells, ECO and port delay cells included) | own check-clocks on eco4 | met |
-| Static IR drop | <= 3% a rail | 0.081% VDD, 0.088% VSS | eco4 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | own check-physical on eco4 | met |
-| Slew, capacitance, fanout | Liberty's | 0 misses | eco4 (signoff electrical) | met |
-| Antennas | no violation | 0 nets | eco4 (signoff antenna) | met |
-| LVS | no open, short or port miss | passes | eco4 (signoff lvs) | met |
-| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,295 s); density not run | eco4 (signoff drc) | met |
-| Release latency | <= 5 core cycles | 4 cycles | eco4 (signoff bench, goals) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | eco4 (signoff goals) | met |
-| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | eco4 (signoff goals) | met |
-| Starting utilization | 52% | 52.75% placed (release-1.4's placement, which eco4 reuses), 55.25% routed | release-1.4, eco4 (own check-physical) | met |
-| Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,408 standard cells in eco4's final layout, fill left out | release-1.4 (placed), eco4 (final) | over the estimate |
-| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | eco4 (signoff coverage) | met |
-| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | eco4 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,768 shift cycles | own check-scan on eco4's final netlist | met |
-| Four-state reset | no unknown control output | passes | eco4 (make xcheck) | met |
-| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | eco4 (signoff bench) | met |
-| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on eco4 | met |
-| Power | figure | 55.5 mW (workload, typical corner; clock tree 29.8 mW) | eco4 (signoff power) | recorded |
+| Setup, slow corner | >= 0 | +0.550 ns (u_encoder.desc_legal); every mode and corner meets | release6 (signoff slack) | met |
+| Hold, fast corner | >= 0 | +0.039 ns in func and in shift (commit_valid) | release6 (signoff slack) | met |
+| Recovery and removal | >= 0 | met in both modes | release6 (signoff slack) | met |
+| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release6 (signoff sdc) | met |
+| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | release6 (signoff sdc, clocks) | met |
+| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.201 ns (limit 0.5) | release6 (signoff sdc, clocks) | met |
+| 1PPS input delay | 30 ns | in the SDC | release6 (signoff sdc) | met |
+| Clock slew | Liberty's and 150 ps at the typical corner | 130.6 ps at worst over 12,302 register clock pins (u_frag_store.FS0.g_byte[0].u_gate.enable, behind the ECO's clock padding; release-1.4 had 75.9 ps) | release6 (signoff clocks) | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.699, net_clk 1.124, ref_clk 1.229, scan_clk 2.786 ns (slow corner with the sign-off factor) | own check-clocks on release6 | open (scan_clk) |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.574, net_clk 0.190, ref_clk 0.033, scan_clk 0.600 ns (2.187 to 2.786, within the limit by under a picosecond) | own check-clocks on release6 | met |
+| Skew schedule groups | within 150 ps | macro group 1.030 to 1.146 ns against 1.134, 0.104 ns early at worst | own check-clocks on release6 | met |
+| Hold buffers | < 10% of cell area | 4.33% (4,295 cells, ECO and port delay cells included) | own check-clocks on release6 | met |
+| Static IR drop | <= 3% a rail | 0.081% VDD, 0.088% VSS | release6 (signoff ir) | met |
+| TopMetal2 unused | no shape | 0 shapes | own check-physical on release6 | met |
+| Slew, capacitance, fanout | Liberty's | 0 misses | release6 (signoff electrical) | met |
+| Antennas | no violation | 0 nets | release6 (signoff antenna) | met |
+| LVS | no open, short or port miss | passes | release6 (signoff lvs) | met |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,295 s); density not run | release6 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release6 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release6 (signoff goals) | met |
+| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release6 (signoff goals) | met |
+| Starting utilization | 52% | 52.75% placed, 55.25% routed | release6 (own check-physical; the same placement as release-1.4) | met |
+| Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,408 standard cells in the final layout, fill left out | release6 (placed and final) | over the estimate |
+| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release6 (signoff coverage) | met |
+| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release6 (signoff mutants) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,768 shift cycles | own check-scan on release6's final netlist | met |
+| Four-state reset | no unknown control output | passes | release6 (make xcheck) | met |
+| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release6 (signoff bench) | met |
+| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release6 | met |
+| Power | figure | 55.5 mW (workload, typical corner; clock tree 29.8 mW) | release6 (signoff power) | recorded |
 
 ## Using the repository
 
@@ -213,8 +221,9 @@ Other targets, by stage of work:
 | `make signoff` | Every stage to GDS and views, the sign-off run, the views read back and the own checks |
 
 A whole sign-off run includes the kit's extra DRC rules, which run on one
-core and took 72 minutes of run eco4. The density rules are not run
-for the block. They judge metal
+core; in run release6 the drc check ended 4,144 s into the sign-off
+command, its last check. The density rules are not run for the block.
+They judge metal
 and active density over windows of the whole die after fill, and the block
 carries no fill shapes of its own: the chip fills after assembly, over the
 block and around it, and only that fill can be judged against them.
