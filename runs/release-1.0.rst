@@ -40,7 +40,7 @@ twice, once as they end and once in the summary)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the lock folder outside the checkout is absent, so nothing was compared; the command's path left out]
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 10 s
    PASS  structure    6 of 6 items passed, 38 s

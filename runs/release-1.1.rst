@@ -53,7 +53,7 @@ Sign-off command
 The command's lines, in the order it printed them::
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the lock folder outside the checkout is absent, so nothing was compared; the command's path left out]
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 11 s

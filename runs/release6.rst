@@ -57,7 +57,7 @@ Sign-off
 
 The sign-off command's lines, in the order it printed them::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the lock folder outside the checkout is absent, so nothing was compared; the command's path left out]
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 1 s
