@@ -531,6 +531,203 @@ proc pad_early_branches {} {
   return [list [expr {[llength $chosen] / 2}] [llength $names]]
 }
 
+# Late clock branches. The tree builder balances on its own estimate and
+# routing adds to single branches: run release6 left core_clk's latest
+# registers at 2.699 ns, 0.4 ns above the mean, on leaves 12 to 13 levels
+# from the mux behind the tree builder's delay buffers, and scan_clk, which
+# reaches them 0.087 ns later through the mux, at 2.786 ns. Taken from the
+# root down, a buffer-driven branch whose latest register lies above the
+# ceiling (the latest less eco_lift_drop) moves to an earlier trunk net of
+# the same gating (the same root mux and clock gates above it, no macro
+# branch) with room under the fanout limit. The new wire joins that net
+# where it passes nearest, within eco_lift_reach, at eco_lift_wire ns a
+# millimetre, and the branch's registers must end at least eco_lift_margin
+# under the ceiling and no more than eco_lift_span under it. The earliest
+# such net is taken. A net left without loads goes with its driver.
+set eco_lift_clock  core_clk
+set eco_lift_drop   0.16
+set eco_lift_margin 0.02
+set eco_lift_span   0.40
+set eco_lift_reach  200.0
+set eco_lift_wire   0.3
+
+# The clock gates and the root mux above a tree net, or empty off the
+# register trees
+proc gating_of {net} {
+  global gate_cell
+  set gates {}
+  set inst ""
+  while {$net ne "" && $net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match macro_clock_* $name]} {
+      return ""
+    }
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+      lappend gates $name
+    }
+    set net [tree_parent $net]
+  }
+  if {$inst eq "" || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [list [$inst getName] {*}$gates]
+}
+
+# Whether a tree net lies below another
+proc below {net other} {
+  while {$net ne "" && $net ne "NULL"} {
+    if {$net eq $other} {
+      return 1
+    }
+    set net [tree_parent $net]
+  }
+  return 0
+}
+
+proc output_arrival_of {net clock} {
+  set driver [$net getFirstOutput]
+  set pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set found [pin_latencies $pin slow]
+  return [expr {[dict exists $found $clock] ? [dict get $found $clock] : ""}]
+}
+
+proc lift_late_branches {} {
+  global eco_lift_clock eco_lift_drop eco_lift_margin eco_lift_span eco_lift_reach eco_lift_wire \
+    cts_max_fanout
+  set latencies [dict get [register_latencies slow] $eco_lift_clock]
+  lassign [spread [dict values $latencies]] low mean high
+  set ceiling [expr {$high - $eco_lift_drop}]
+  set bounds [branch_bounds $latencies]
+
+  # Earlier trunk nets by gating, each with its pins' places and arrivals:
+  # a new load joins the wire where it passes nearest
+  set sources [dict create]
+  set loads_of [dict create]
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+        ![is_trunk $net]} {
+      continue
+    }
+    set gating [gating_of $net]
+    set arrival [output_arrival_of $net $eco_lift_clock]
+    if {$gating eq "" || $arrival eq ""} {
+      continue
+    }
+    set points [list [list {*}[iterm_point $driver] $arrival]]
+    foreach iterm [input_iterms $net] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set found [pin_latencies $pin slow]
+      if {[dict exists $found $eco_lift_clock]} {
+        lappend points [list {*}[iterm_point $iterm] [dict get $found $eco_lift_clock]]
+      }
+    }
+    dict set loads_of [$net getId] [llength [input_iterms $net]]
+    dict lappend sources $gating [list $net $points]
+  }
+
+  # Nets are taken from the root down, and a net below a moved one stays
+  set moves {}
+  set covered [dict create]
+  foreach net [clock_nets] {
+    set id [$net getId]
+    if {![dict exists $bounds $id]} {
+      continue
+    }
+    set parent [tree_parent $net]
+    if {$parent ne "" && [dict exists $covered [$parent getId]]} {
+      dict set covered $id 1
+      continue
+    }
+    lassign [dict get $bounds $id] branch_low branch_high
+    if {$branch_high <= $ceiling} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # A net above a chosen source stays, or that source would move too
+    set feeds 0
+    foreach move $moves {
+      incr feeds [below [lindex $move 2] $net]
+    }
+    if {$feeds} {
+      continue
+    }
+    set input [[$driver getInst] findITerm A]
+    set gating [gating_of $parent]
+    if {$gating eq "" || ![dict exists $sources $gating]} {
+      continue
+    }
+    set pin [sta::find_pin [[$driver getInst] getName]/A]
+    set at_input [dict get [pin_latencies $pin slow] $eco_lift_clock]
+    lassign [iterm_point $input] x y
+    set best ""
+    set best_gain 1e9
+    foreach entry [dict get $sources $gating] {
+      lassign $entry source points
+      if {$source eq $parent || [dict get $loads_of [$source getId]] >= $cts_max_fanout ||
+          [dict exists $covered [$source getId]] || [below $source $net]} {
+        continue
+      }
+      foreach point $points {
+        lassign $point sx sy arrival
+        set reach [expr {(abs($sx - $x) + abs($sy - $y)) / double([dbu 1.0])}]
+        if {$reach > $eco_lift_reach} {
+          continue
+        }
+        set gain [expr {$at_input - $arrival - $reach / 1000.0 * $eco_lift_wire}]
+        if {$branch_high - $gain > $ceiling - $eco_lift_margin ||
+            $branch_low - $gain < $ceiling - $eco_lift_span} {
+          continue
+        }
+        if {$gain < $best_gain} {
+          set best $source
+          set best_gain $gain
+        }
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $input $parent $best $best_gain $branch_high]
+      dict incr loads_of [$best getId]
+      dict set covered $id 1
+    }
+  }
+
+  foreach move $moves {
+    lassign $move input parent source
+    $input disconnect
+    $input connect $source
+  }
+  # A net left without loads goes with its driver, up the chain
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique [lmap move $moves {[lindex $move 1] getName}]] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [input_iterms $net]] && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set up [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $up
+    }
+  }
+  puts [format "Late branches: %s up to %.3f ns, ceiling %.3f; %d leaves moved to earlier nets, %d buffers removed" \
+    $eco_lift_clock $high $ceiling [llength $moves] $removed]
+  return [list [llength $moves] $removed]
+}
+
 if {$step eq "repair"} {
   # --------------------------------------------------------------------------
   # Repair and trial route
@@ -544,6 +741,8 @@ if {$step eq "repair"} {
   set cells [cell_snapshot]
   set pins [pin_signatures]
   global_route -start_incremental
+  lassign [lift_late_branches] lifted_nets removed_cells
+  log_summary lifting [list nets $lifted_nets removed $removed_cells]
   lassign [pad_early_branches] padded_nets padded_cells
   log_summary padding [list nets $padded_nets buffers $padded_cells]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
