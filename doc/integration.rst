@@ -11,15 +11,16 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,417 instances
+2,657.34 um in IHP SG13G2. Its final netlist holds 76,258 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run release6, one whole
-``make signoff`` from an empty build folder at commit 946411d: every flow
-stage with the ECO and its clock padding, the final layout, the views, the
-sign-off command and the project's own checks. Its layout equals that of
-the earlier run release6 byte for byte (every DEF and netlist, and the GDS but
-for its dates). A table or figure that names another run says so.
+chip. The figures in this document are from run release7, one whole
+``make signoff`` from an empty build folder at commit c6e49a9: every flow
+stage with the ECO and its moves of late clock branches, the final layout,
+the views, the sign-off command and the project's own checks. The
+generated tables were written from run lift1's build folder, whose layout
+equals release7's byte for byte (every DEF, netlist and SDC, and the GDS
+but for its dates). A table or figure that names another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -88,7 +89,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release6)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release7)
 
 .. table:: Signal pins
 
@@ -206,57 +207,57 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release6)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release7)
 
 .. table:: Clock insertion delay
 
    ======== ===== ====== ======== ========
    Clock    Mode  Corner Min (ns) Max (ns)
    ======== ===== ====== ======== ========
-   core_clk func  slow   0.935    2.528
+   core_clk func  slow   0.935    2.392
    net_clk  func  slow   0.843    1.028
    ref_clk  func  slow   1.077    1.109
-   core_clk func  fast   0.434    1.229
+   core_clk func  fast   0.434    1.150
    net_clk  func  fast   0.372    0.481
    ref_clk  func  fast   0.514    0.538
-   scan_clk shift slow   0.938    2.531
-   scan_clk shift fast   0.438    1.233
+   scan_clk shift slow   0.938    2.395
+   scan_clk shift fast   0.438    1.153
    ======== ===== ====== ======== ========
 
 .. end generated clocks table
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release6
+corner and the skew at 0.6 ns. The register latencies of run release7
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release6
+.. table:: Insertion delay against the cap, slow corner, run release7
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,641     2.699       2.284      0.574       0.001
+   core_clk   func   10,641     2.558       2.262      0.558       0.142
    net_clk    func   1,503      1.124       1.084      0.190       1.576
    ref_clk    func   158        1.229       1.213      0.033       1.471
-   scan_clk   shift  12,302     2.786       2.367      0.600       -0.086
+   scan_clk   shift  12,302     2.644       2.348      0.558       0.056
    ========== ====== ========== =========== ========== =========== ==========
 
-core_clk meets the cap with 1 ps to spare and scan_clk is 0.086 ns over
-it. Both meet the 0.6 ns skew limit, scan_clk by under a picosecond
-(2.187 to 2.786 ns; section 8 of the specification).
+Every clock meets the cap, scan_clk with 0.056 ns to spare, and the 0.6 ns
+skew limit, core_clk and scan_clk with 0.042 ns to spare (scan_clk from
+2.086 to 2.644 ns; section 8 of the specification).
 
 3.2 Port registers
 ------------------
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run release6 the
-largest offsets at the slow corner were 0.201 ns on core_clk (76 port
+command measures their offsets from the mean. In run release7 the
+largest offsets at the slow corner were 0.222 ns on core_clk (76 port
 registers), 0.019 ns on net_clk (27) and 0.001 ns on ref_clk (1), against
-0.5 ns, and 0.400 ns on scan_clk in shift (125), against 1.2 ns. The mean
+0.5 ns, and 0.283 ns on scan_clk in shift (125), against 1.2 ns. The mean
 latencies of section 3.3 come from the hand-off SDC of the same run.
 
 3.3 Budget references
@@ -268,20 +269,20 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release6)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release7)
 
 .. table:: Port budget references
 
-   ======== ===== ====== ========= ======== =================================================
+   ======== ===== ====== ========= ======== ==============================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
-   ======== ===== ====== ========= ======== =================================================
+   ======== ===== ====== ========= ======== ==============================================
    net_clk  func  slow   1.031     1.031    u_edi_fifo.storage[3][36]$_DFFE_PP_/CLK
-   core_clk func  slow   2.174     2.174    u_encoder.u_codeword.spare_word[7]$_SDFF_PP0_/CLK
-   net_clk  func  fast   0.458     0.458    u_config_fifo.storage[6][6]$_DFFE_PP_/CLK
-   core_clk func  fast   0.986     0.986    u_rs_decoder.g_lambda[27].entry[3]$_DFF_PN0_/CLK
-   scan_clk shift slow   2.253     2.253    u_encoder.u_table.fields[1929]$_DFF_P_/CLK
-   scan_clk shift fast   1.015     1.015    u_time_interleaver.class_bits[297]$_DFF_P_/CLK
-   ======== ===== ====== ========= ======== =================================================
+   core_clk func  slow   2.153     2.153    u_time_interleaver.tag_rotate[8]$_DFF_PN0_/CLK
+   net_clk  func  fast   0.458     0.458    u_edi_rx.queue_word[169]$_DFFE_PN0P_/CLK
+   core_clk func  fast   0.976     0.976    u_time_interleaver.class_bits[411]$_DFF_P_/CLK
+   scan_clk shift slow   2.235     2.235    u_time_interleaver.TI0.wdata[28]$_DFF_P_/CLK
+   scan_clk shift fast   1.007     1.007    u_encoder.u_table.fields[140]$_DFF_P_/CLK
+   ======== ===== ====== ========= ======== ==============================================
 
 .. end generated references table
 
@@ -291,18 +292,18 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run release6 at the slow corner.
+of run release7 at the slow corner.
 
-.. table:: Skew schedule, run release6
+.. table:: Skew schedule, run release7
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.134          1.030 to 1.146
+   macros       -1.15        0.15 ns       1.112          1.030 to 1.145
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.284
-ns). The earliest macro pin lies 0.104 ns before the target, inside the
+The offset counts from the mean latency of the core_clk registers (2.262
+ns). The earliest macro pin lies 0.082 ns before the target, inside the
 tolerance. The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
 of hold at the slow corner, and the early clock removes most hold repair
 on them and gives each read about 1 ns more. The schedule lies wholly
@@ -336,9 +337,9 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release6 the sign-off IR
-check gave 0.081% on VDD and 0.088% on VSS, with every strap fed, and the
-power check gave 55.5 mW on the workload at the typical corner. The rest
+each rail for the chip as a whole. In run release7 the sign-off IR
+check gave 0.079% on VDD and 0.088% on VSS, with every strap fed, and the
+power check gave 55.2 mW on the workload at the typical corner. The rest
 of the 3% is left to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
 
@@ -390,11 +391,11 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release6. Chain n runs from
+the next table from the scan report of run release7. Chain n runs from
 scan_in[n] to scan_out[n], and a shift takes 1,788 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release6
+.. table:: Scan chains, run release7
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
@@ -426,23 +427,12 @@ SRAM, not the arrays.
 8 Known misses
 ==============
 
-The block is not signed off. The sign-off command passed every check in
-run release6, and the project's own clock check misses the figure in the next
-table on the same layout. It stands in the project's pending list with
-its cause.
-
-.. table:: Known misses, run release6
-
-   ============================ ========== ============================================ ===================
-   Item                         Limit      Figure                                       Source
-   ============================ ========== ============================================ ===================
-   scan_clk insertion delay     2.7 ns     2.786 ns                                     own check-clocks
-   ============================ ========== ============================================ ===================
+None. The sign-off command passed every check in run release7, and every
+one of the project's own checks passed on the same layout.
 
 Setup and hold pass in both modes at every corner (setup +0.550 ns at the
-slow corner, hold +0.039 ns at the fast corner in func and in shift), as
-do all recovery and removal checks. core_clk meets the insertion cap with
-1 ps to spare, and core_clk and scan_clk meet the skew limit, scan_clk by
-under a picosecond. The clock figures are measured with the sign-off
-capacitance factor of 1.12 at the slow corner. A chip that balances its
-own taps against these trees must allow for the latencies of section 3.1.
+slow corner, hold +0.083 ns in func and +0.058 ns in shift at the fast
+corner), as do all recovery and removal checks. The clock figures are
+measured with the sign-off capacitance factor of 1.12 at the slow corner.
+A chip that balances its own taps against these trees must allow for the
+latencies of section 3.1.

@@ -351,12 +351,17 @@ detailed routing. It extracts the routed layout, repairs slew,
 capacitance, fanout and hold (0.03 ns margin) with the sign-off
 capacitance factors, and reroutes only the nets of new or resized cells
 and the held nets that block them, clock leaf nets included. Clock trunk
-nets and every other wire stay as routed, which the stage checks shape by
-shape. In release-1.4 it added 15 hold cells and 7 fanout buffers and
-resized one gate, and rerouted 65 nets. Ahead of its repair the stage also
-pads early core_clk leaf nets (section 8); in run eco4 that added 146
-buffers on 120 leaf nets, and with 14 hold cells, 7 fanout buffers and one
-resized gate the stage rerouted 345 nets, with no marker or open.
+nets stay as routed unless a moved clock branch changes their pins, and
+every other wire stays as routed, which the stage checks shape by shape.
+In release-1.4 it added 15 hold cells and 7 fanout buffers and resized one
+gate, and rerouted 65 nets. Ahead of its repair the stage also moves late
+core_clk branches to earlier trunk nets and pads early core_clk leaf nets
+(section 8). In run eco4, before the moves, the padding added 146 buffers
+on 120 leaf nets, and with 14 hold cells, 7 fanout buffers and one resized
+gate the stage rerouted 345 nets, with no marker or open. In run release7
+it moved nine branches and padded none, added one hold cell and 7 fanout
+buffers and resized one gate, and rerouted 37 nets (26 touched, 11 in
+their way), with no marker, open or antenna.
 
 7 Floorplan
 ===========
@@ -504,7 +509,9 @@ every other register clock pin read under 120 ps. A reach of 200 um
 the duplicate search of the TAG decoder, the only path that those layouts
 missed, was registered (section 6). In run eco4 the worst register clock pin read
 130.6 ps at the typical corner, u_frag_store.FS0.g_byte[0].u_gate.enable,
-on a leaf net that the ECO stage padded (release 1.4: 75.9 ps).
+on a leaf net that the ECO stage padded (release 1.4: 75.9 ps). Run
+release7, whose ECO stage padded no net, read 75.9 ps at
+u_config.counter[128].
 
 The tree builder hangs core_clk's ungated registers on one leaf of the
 clock gates' tree and builds their H-tree over the whole core from there,
@@ -522,6 +529,24 @@ all lie more than 0.02 ns under the floor (the latest register less
 shortfall, at most two, as long as its own latest register stays 0.03 ns
 under the latest. The highest such net is padded first. Trunk nets keep
 their wires; only the padded leaf nets and the new ones are routed again.
+
+Ahead of the padding, the ECO stage brings the late end down on the same
+parasitics. Taken from the root down, a branch driven by a buffer whose
+latest core_clk register lies above the ceiling (the latest register less
+0.16 ns) is moved to an earlier trunk net of the same gating: the same
+root mux and the same clock gates above it, and no macro branch, so that
+the registers keep their gating. The new net must have room under the
+fanout limit of 8, pass within 200 um of the branch's buffer, and leave
+the branch's registers between 0.40 ns and 0.02 ns under the ceiling,
+with new wire taken at 0.3 ns a millimetre; of those, the earliest such
+net is taken. A branch below a moved one stays where it is. The moved
+buffer's old and new input nets are routed again with the rest of the
+ECO's nets. In run release7 nine branches moved, with estimated gains of
+0.15 to 0.21 ns: one of the tree builder's delay buffers (delaybuf_29,
+960 registers below it) and eight leaf buffers of the ungated registers'
+tree. The routed core_clk registers went from 2.003 to 2.710 ns ahead of
+the ECO to 1.999 to 2.558 ns after it, and the padding found no leaf under
+its floor.
 
 8.1 Shift clocking
 ------------------
@@ -545,56 +570,45 @@ latest register would pass core_clk's latest register. The window is
 therefore set by the core_clk tree, and the other two trees only have to
 fall inside it.
 
-The trees of run eco4 at the slow corner, with the sign-off capacitance
-factor of 1.12, are given in the next table. The scan_clk arrival at each
-mux output was measured on release-1.4's final database with its
-extracted parasitics; the ECO stage of eco4 changed no net above the
-leaves, so it holds for eco4. The register windows are the scan_clk rows
-of eco4's final tree report, and the tree latency is the register window
-less the mux arrival.
+The trees of run release7 at the slow corner, with the sign-off
+capacitance factor of 1.12, are given in the next table. Everything above
+the leaves of the net_clk and ref_clk trees and above core_clk's moved
+branches is release6's, so the scan_clk arrivals at the muxes are those
+measured on release6's final database with its extracted parasitics. The
+register windows are the scan_clk rows of release7's final tree report,
+and the tree latency is the register window less the mux arrival.
 
-.. table:: Shift clocking, slow corner, run eco4
+.. table:: Shift clocking, slow corner, run release7
 
    ========== ============== ======== ============ ============ ================
    Tree       scan_clk at    Balance  Tree min     Tree max     scan_clk window
               mux (ns)       cells    (ns)         (ns)         (ns)
    ========== ============== ======== ============ ============ ================
-   core_clk   0.361          0        1.852        2.425        2.213 to 2.786
+   core_clk   0.361          0        1.725        2.283        2.086 to 2.644
    net_clk    1.479          3        0.708        0.897        2.187 to 2.376
    ref_clk    1.401          4        0.948        0.981        2.349 to 2.382
    ========== ============== ======== ============ ============ ================
 
 The net_clk branch holds three balance cells and the ref_clk branch four.
 Both trees lie inside the core_clk window, as the balance intends. The
-12,302 registers of run eco4 span 2.187 to 2.786 ns: 0.599 ns, within the
-0.6 ns skew limit by under a picosecond, with the net_clk tree now the
-earliest since the ECO stage padded core_clk's early leaves. The window
-ends 0.086 ns over the 2.7 ns cap. That miss comes from the core_clk tree
-alone: its latest register is at 2.699 ns in func, and scan_clk enters the
-core_clk mux about 0.09 ns after core_clk, behind the scan_clk port's
-94 um wire to the mux and the port buffer that shares it (slew 0.107 ns at
-the mux input against 0.044 ns for core_clk). Padding only adds delay, so
-it cannot bring the late end down. Release 1.4 spanned 2.078 to 2.786 ns
-in shift and release 1.1, with a 250 um far-register reach, 2.115 to
-2.868 ns.
-
-Run release6, one whole ``make signoff`` from an empty build folder at
-commit 946411d, built eco4's layout byte for byte, so the figures above
-hold for it. On that layout the core_clk mux (sg13g2_mux2_2, driving two
+12,302 registers span 2.086 to 2.644 ns: 0.558 ns against the 0.6 ns skew
+limit, ending 0.056 ns under the 2.7 ns cap. scan_clk enters the core_clk
+mux 0.087 ns after core_clk: the mux (sg13g2_mux2_2, driving two
 sg13g2_buf_16 root buffers, 0.033 pF) takes 0.253 ns from core_clk at A0
 (0.022 ns, slew 0.044 ns) and 0.286 ns from scan_clk at A1 (0.075 ns,
-slew 0.107 ns). Of the 0.087 ns between them, 0.053 ns is the scan_clk
-port's edge and 0.033 ns its slower passage through the mux. A scan_clk
-edge as fast as core_clk's would still leave scan_clk at 2.699 ns, so the
-cap needs core_clk's late end about 0.09 ns lower. That end is 241
-registers over 2.60 ns on 29 leaves, 12 or 13 buffer levels from the
-mux, behind delay buffers that the tree builder inserts to keep the gated
-and ungated registers' trees together; the registers under each such
-buffer span 2.13 to 2.70 ns, so removing one moves both ends. The builder
-without the clock gates' insertion delay (run cts4) put the ungated
-registers 0.61 ns ahead of the gated ones and spread core_clk over
-1.337 ns at the tree stage. A tree whose ungated registers hang nearer the
-root, rather than on one leaf of the gates' tree, was not built.
+slew 0.107 ns), since the scan_clk port drives a 94 um wire, the mux pin
+and the port buffer. The cap is therefore met by core_clk's late end,
+2.558 ns after the ECO stage's moves of late branches (section 8), where
+release6 had 2.699 ns and scan_clk 2.786 ns.
+
+Two changes at the tree stage and before it did not serve. The tree
+builder without the clock gates' insertion delay (run cts4) put the
+ungated registers 0.61 ns ahead of the gated ones and spread core_clk over
+1.337 ns. The scan_clk pin beside core_clk, with a lighter port buffer and
+macro root (run edge1), cut scan_clk's lag behind core_clk at the tree
+stage from 0.062 to 0.011 ns, but the new pin places changed the placement
+and the tree builder's balance, and the whole core_clk tree came 0.3 ns
+later (2.810 ns at the tree stage against 2.594 ns).
 
 9 Power
 =======

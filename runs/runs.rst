@@ -50,6 +50,9 @@ Area is the standard-cell area of the stage's database.
    eco4      be40dae   ECO, GDS   +0.550/+1.642  0/0             +0.039    n/a       0      1.62
    cts4      946411d+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    release6  946411d   GDS, ECO   +0.550/+1.642  0/0             +0.039    0         0      1.62
+   edge1     c1b4f4b+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
+   lift1     c6e49a9   ECO, GDS   +0.550/+1.642  0/0             +0.058    n/a       0      1.62
+   release7  c6e49a9   GDS, ECO   +0.550/+1.642  0/0             +0.058    0         0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -102,4 +105,11 @@ cts4 is a trial of the tree stage on release-1.4's placement without the
 clock gates' insertion delay, stopped at the tree report
 (runs/cts4.rst). release6 is one whole make signoff from an empty build
 folder at 946411d (runs/release6.rst); it built eco4's layout byte for
-byte, and its setup and hold are the sign-off command's (SIGNOFF PASS).
+byte, and its setup and hold are the sign-off command's (SIGNOFF PASS). edge1 is a
+trial of the scan_clk pin beside core_clk, stopped in global routing after
+the tree report (runs/edge1.rst); its changes were not taken in. lift1 is
+make final and make signoff at c6e49a9 on a copy of release6's build
+folder, which rebuilt only the ECO stage and what follows it, with the ECO
+stage's moves of late clock branches. release7 is one whole make signoff
+from an empty build folder at c6e49a9 (runs/release7.rst); it built
+lift1's layout byte for byte.

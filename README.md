@@ -9,83 +9,87 @@ sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
 flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
 two modes (func, shift), with full scan and clock gating.
 
-![Routed layout of run release6](runs/final.png)
+![Routed layout of run release7](runs/final.png)
 
-The picture is the routed layout of run release6 without its fill cells:
+The picture is the routed layout of run release7 without its fill cells:
 the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: not signed off.** Run release6 is one whole `make signoff` from
-an empty build folder at commit 946411d, ECO stage included. The sign-off
-command gave SIGNOFF PASS: 28 checks passed and 6 were not applicable. The
-project's own clock check misses one figure: scan_clk insertion 2.786 ns
-against 2.7 ns. Every other own check passes, core_clk insertion by 1 ps
-and scan_clk skew (0.600 ns) by under a picosecond. Until check-clocks
-passes as well, the block is not signed off. The scan_clk miss has had six
-attempts, listed below and in signoff/pending with its cause.
+**Status: signed off.** Run release7 is one whole `make signoff` from an
+empty build folder at commit c6e49a9, ECO stage included. The sign-off
+command gave SIGNOFF PASS: 28 checks passed and 6 were not applicable.
+Every own check passes on the same layout: core_clk insertion 2.558 ns
+and scan_clk insertion 2.644 ns against 2.7 ns, core_clk and scan_clk
+skew 0.558 ns against 0.6 ns, the skew schedule within 0.082 ns of its
+target. `signoff run --release` passed on run lift1's build folder, whose
+layout equals release7's byte for byte (see below).
 
-## Run release6
+## Run release7
 
 | Item | Value |
 |---|---|
-| Commit | 946411d, a fresh clone, for the whole run |
-| Run | release6, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, 177.7 minutes, record runs/release6.rst |
-| Layout | equal to run eco4's byte for byte (every DEF, netlist and SDC; the GDS and parasitics files but for their dates); runs/signoff.csv, rewritten by --record, did not change |
+| Commit | c6e49a9, a fresh clone, for the whole run |
+| Run | release7, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, 204.2 minutes, record runs/release7.rst |
+| Layout | release6's up to detailed routing, byte for byte; the ECO stage then moved nine late core_clk branches to earlier trunk nets and rerouted 37 nets, with no router marker, open or antenna |
 | Verdict | SIGNOFF PASS |
-| Checks passed | 28: design, size, structure, placement, bench, antenna, grid, crossings, equiv, parasitics, electrical, slack, corners, coverage, macros, sdc, constrained, clocks, exceptions, gatesim, power, routing, ir, mutants, lvs, rtl, drc (main and extra rules, 4,144 s), goals |
+| Checks passed | 28: design, size, structure, bench, antenna, placement, equiv, grid, crossings, coverage, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc, gatesim, power, routing, ir, mutants, lvs, rtl, drc (main and extra rules, 4,864 s), goals |
 | Not applicable | lock, frozen, rebuilt, levels, faults, record (runs/signoff.csv written from this run) |
-| Own checks | check-clocks: core_clk insertion 2.699 ns and skew 0.574 ns pass, scan_clk skew 0.600 ns passes, scan_clk insertion 2.786 ns fails, skew schedule passes (worst 0.104 ns early); check-physical (utilization 55.25%, hold buffers 4.33%, TopMetal2), check-views, check-scan and xcheck pass |
-| `signoff run --release` | not run, since the own checks do not all pass |
+| Own checks | check-clocks: core_clk insertion 2.558 ns and skew 0.558 ns, scan_clk insertion 2.644 ns and skew 0.558 ns, net_clk 1.124 and 0.190 ns, ref_clk 1.229 and 0.033 ns, skew schedule worst 0.082 ns early; check-physical (utilization 55.22%, hold buffers 4.33%, TopMetal2), check-views, check-scan and xcheck pass |
+| `signoff run --release` | SIGNOFF PASS, release bars met, on run lift1's build folder (the same layout) with its own --out; the command leaves the kit's extra DRC rules out of a release run of over 10,000 cells, and they passed in the plain run |
 
-Run eco4 had reached the same layout on a copy of release-1.4's build
-folder, with only the ECO stage and what follows it rerun
-(runs/eco4.rst).
+Run lift1 ran the same commit's ECO stage and everything after it on a
+copy of release6's build folder first, and reached the same layout: every
+DEF, netlist and SDC from the ECO on equal to release7's, the GDS and the
+parasitics files but for their dates (runs/release7.rst).
 
-Changes since release 1.4:
+Changes since release6:
 
-- Balancing core_clk's branches at the tree stage (runs cts1 to cts3)
-  narrowed the tree stage's estimate from 0.702 to 0.469 ns, but the whole
-  layout built with it (run route12) read 0.733 ns routed: routing moves
-  single branches by up to 0.1 ns. That change was taken out again
-  (commit cdebce6).
-- The ECO stage pads early core_clk leaf nets on the routed layout, where
-  the delays are final (commit be40dae): 146 buffers on 120 leaf nets, and
-  345 nets rerouted with no marker, open or antenna. core_clk now spans
-  2.126 to 2.699 ns against 1.991 to 2.699 ns.
+- The ECO stage moves late core_clk branches to earlier trunk nets of the
+  same gating on the routed layout, ahead of its padding of early leaves
+  (commit c6e49a9, section 8 of the specification). In release7 it moved
+  one of the tree builder's delay buffers (960 registers below it) and
+  eight leaf buffers of the ungated registers' tree. core_clk went from
+  2.126-2.699 ns (release6) to 1.999-2.558 ns, and scan_clk, which enters
+  the core_clk mux 0.087 ns after core_clk, from 2.786 to 2.644 ns. The
+  padding found nothing to pad, and the worst register clock pin slew fell
+  from 130.6 to 75.9 ps at the typical corner.
+- Run edge1, a trial that was not taken in, put the scan_clk pin beside
+  core_clk with a lighter port buffer and macro root. scan_clk's lag
+  behind core_clk fell from 0.062 to 0.011 ns at the tree stage, but the
+  new pin places changed the placement and the tree builder's balance,
+  and the whole core_clk tree came 0.3 ns later (runs/edge1.rst).
 
-The misses, each with what limits it:
+Weaknesses that remain, each with what limits it:
 
-- scan_clk insertion 2.786 ns (limit 2.7), own check-clocks with the
-  sign-off capacitance factor at the slow corner (run release6). In shift
-  the core_clk registers are reached through the core_clk mux, whose
-  scan_clk input arrives 0.087 ns after core_clk's: 0.053 ns of the
-  scan_clk port's edge (the port drives a 94 um wire to the mux and the
-  port buffer) and 0.033 ns of its slower passage through the mux. That
-  sits on core_clk's latest register at 2.699 ns, so even a scan_clk edge
-  as fast as core_clk's would leave 2.699 ns, and the cap needs core_clk's
-  late end about 0.09 ns lower. Four attempts on the tree (late leaves to
-  earlier drivers, far registers to nearer leaves, one buffer level below
-  small gates, branch balance at the tree stage in route12) left the late
-  end where it was or later, the ECO's padding only adds delay, and the
-  tree builder without the clock gates' insertion delay (run cts4) spread
-  core_clk over 1.337 ns at the tree stage. A tree whose ungated registers
-  hang nearer the root, rather than on one leaf of the gates' tree, was
-  not built.
 - Setup holds for this layout, not for every layout of this flow. Run
   route11, the same RTL with a 0.1 ns setup margin in repair, missed setup
   by 0.366 ns on the path from u_tag_decoder.first to the release buffer's
   write data, where one-strength NOR gates drove long wires at slews over
-  1 ns; the same path met setup in release-1.4, eco4 and release6. A
+  1 ns; the same path met setup in release-1.4, release6 and release7. A
   change ahead of detailed routing gives a new layout, whose setup must be
   read again.
+- The core_clk tree's late end depends on the tree builder's balance, which
+  any change ahead of the tree stage moves by tenths of a nanosecond (run
+  edge1). The ECO stage's moves of late branches bring it under the cap on
+  the routed layout only where an earlier trunk net of the same gating
+  with room lies within 200 um; in release7 every branch above its ceiling
+  found one.
 - The ECO stage has no antenna repair of its own and stops on any antenna
   net left after its route: run route12 stopped there on one net.
-- scan_clk skew passes by under a picosecond (2.187 to 2.786 ns), its early
-  end set by the net_clk tree's balance in shift.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
+
+## Run release6
+
+Run release6 was one whole `make signoff` from an empty build folder at
+commit 946411d (177.7 minutes, runs/release6.rst). It gave SIGNOFF PASS
+with 28 checks and eco4's layout byte for byte, and every own check passed
+but one: scan_clk insertion 2.786 ns against 2.7 ns, with core_clk at
+2.699 ns and scan_clk skew at 0.600 ns. Six attempts on that miss are
+recorded there and in runs/cts4.rst; the seventh (run edge1) and the
+eighth, the ECO stage's moves of late branches (release7), are above.
 
 ## Release 1.4
 
@@ -142,8 +146,8 @@ by 0.037 ns in release 1.2 and by 0.281 ns in run route10. The change added
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.75% (release-1.4; release6 made the same placement) |
-| Placed cells | 66,676 (release-1.4 and release6), 1,040 of them tie cells |
+| Placed utilization | 52.75% (release-1.4; release6 and release7 made the same placement) |
+| Placed cells | 66,676 (release-1.4, release6 and release7), 1,040 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
 and by stage is in the specification (section 7) and comes
@@ -158,36 +162,36 @@ signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | +0.550 ns (u_encoder.desc_legal); every mode and corner meets | release6 (signoff slack) | met |
-| Hold, fast corner | >= 0 | +0.039 ns in func and in shift (commit_valid) | release6 (signoff slack) | met |
-| Recovery and removal | >= 0 | met in both modes | release6 (signoff slack) | met |
-| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release6 (signoff sdc) | met |
-| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | release6 (signoff sdc, clocks) | met |
-| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.201 ns (limit 0.5) | release6 (signoff sdc, clocks) | met |
-| 1PPS input delay | 30 ns | in the SDC | release6 (signoff sdc) | met |
-| Clock slew | Liberty's and 150 ps at the typical corner | 130.6 ps at worst over 12,302 register clock pins (u_frag_store.FS0.g_byte[0].u_gate.enable, behind the ECO's clock padding; release-1.4 had 75.9 ps) | release6 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.699, net_clk 1.124, ref_clk 1.229, scan_clk 2.786 ns (slow corner with the sign-off factor) | own check-clocks on release6 | open (scan_clk) |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.574, net_clk 0.190, ref_clk 0.033, scan_clk 0.600 ns (2.187 to 2.786, within the limit by under a picosecond) | own check-clocks on release6 | met |
-| Skew schedule groups | within 150 ps | macro group 1.030 to 1.146 ns against 1.134, 0.104 ns early at worst | own check-clocks on release6 | met |
-| Hold buffers | < 10% of cell area | 4.33% (4,295 cells, ECO and port delay cells included) | own check-clocks on release6 | met |
-| Static IR drop | <= 3% a rail | 0.081% VDD, 0.088% VSS | release6 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | own check-physical on release6 | met |
-| Slew, capacitance, fanout | Liberty's | 0 misses | release6 (signoff electrical) | met |
-| Antennas | no violation | 0 nets | release6 (signoff antenna) | met |
-| LVS | no open, short or port miss | passes | release6 (signoff lvs) | met |
-| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,295 s); density not run | release6 (signoff drc) | met |
-| Release latency | <= 5 core cycles | 4 cycles | release6 (signoff bench, goals) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release6 (signoff goals) | met |
-| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release6 (signoff goals) | met |
-| Starting utilization | 52% | 52.75% placed, 55.25% routed | release6 (own check-physical; the same placement as release-1.4) | met |
-| Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,408 standard cells in the final layout, fill left out | release6 (placed and final) | over the estimate |
-| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release6 (signoff coverage) | met |
-| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release6 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,768 shift cycles | own check-scan on release6's final netlist | met |
-| Four-state reset | no unknown control output | passes | release6 (make xcheck) | met |
-| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release6 (signoff bench) | met |
-| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release6 | met |
-| Power | figure | 55.5 mW (workload, typical corner; clock tree 29.8 mW) | release6 (signoff power) | recorded |
+| Setup, slow corner | >= 0 | +0.550 ns (u_encoder.desc_legal); every mode and corner meets | release7 (signoff slack) | met |
+| Hold, fast corner | >= 0 | +0.083 ns in func (u_rs_decoder.u_inverse.value[2]), +0.058 ns in shift (time_ticks[0]) | release7 (signoff slack) | met |
+| Recovery and removal | >= 0 | met in both modes, removal +0.385 ns at worst (shift, fast) | release7 (signoff slack) | met |
+| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release7 (signoff sdc) | met |
+| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
+| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.222 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
+| 1PPS input delay | 30 ns | in the SDC | release7 (signoff sdc) | met |
+| Clock slew | Liberty's and 150 ps at the typical corner | 75.9 ps at worst over 12,302 register clock pins (u_config.counter[128]) | release7 (signoff clocks) | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.558, net_clk 1.124, ref_clk 1.229, scan_clk 2.644 ns (slow corner with the sign-off factor) | own check-clocks on release7 | met |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.558, net_clk 0.190, ref_clk 0.033, scan_clk 0.558 ns (2.086 to 2.644) | own check-clocks on release7 | met |
+| Skew schedule groups | within 150 ps | macro group 1.030 to 1.145 ns against 1.112, 0.082 ns early at worst | own check-clocks on release7 | met |
+| Hold buffers | < 10% of cell area | 4.33% (4,282 cells, ECO and port delay cells included) | own check-clocks on release7 | met |
+| Static IR drop | <= 3% a rail | 0.079% VDD, 0.088% VSS | release7 (signoff ir) | met |
+| TopMetal2 unused | no shape | 0 shapes | own check-physical on release7 | met |
+| Slew, capacitance, fanout | Liberty's | 0 misses | release7 (signoff electrical) | met |
+| Antennas | no violation | 0 nets | release7 (signoff antenna) | met |
+| LVS | no open, short or port miss | passes | release7 (signoff lvs) | met |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,864 s); density not run | release7 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release7 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release7 (signoff goals) | met |
+| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release7 (signoff goals) | met |
+| Starting utilization | 52% | 52.75% placed, 55.22% routed | release7 (own check-physical; the same placement as release-1.4 and release6) | met |
+| Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,249 standard cells in the final layout, fill left out | release7 (placed and final) | over the estimate |
+| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release7 (signoff coverage) | met |
+| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release7 (signoff mutants) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,768 shift cycles | own check-scan on release7's final netlist | met |
+| Four-state reset | no unknown control output | passes | release7 (make xcheck) | met |
+| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release7 (signoff bench) | met |
+| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release7 | met |
+| Power | figure | 55.2 mW (workload, typical corner; clock tree 29.5 mW) | release7 (signoff power) | recorded |
 
 ## Using the repository
 
@@ -209,7 +213,7 @@ Other targets, by stage of work:
 | `make proofs` | Induction proofs that mutant survivors 110 and 96 change no output |
 | `make synth floorplan scan pdn place` | Flow stages, each with its checkpoint in build/flow |
 | `make cts groute route eco final gds views` | Clock tree, routing, ECO, fill, GDS and the hand-off views |
-| `make eco` | Repair on extracted parasitics after routing, ahead of the final stage |
+| `make eco` | Moves of late clock branches, padding of early ones and repair on extracted parasitics after routing, ahead of the final stage |
 | `make ci-place` | Flow through placement with its checks |
 | `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
@@ -221,7 +225,7 @@ Other targets, by stage of work:
 | `make signoff` | Every stage to GDS and views, the sign-off run, the views read back and the own checks |
 
 A whole sign-off run includes the kit's extra DRC rules, which run on one
-core; in run release6 the drc check ended 4,144 s into the sign-off
+core; in run release7 the drc check ended 4,864 s into the sign-off
 command, its last check. The density rules are not run for the block.
 They judge metal
 and active density over windows of the whole die after fill, and the block
