@@ -200,8 +200,8 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 11 minutes on a clean clone with an empty HOME
-(commit c72bf0d).
+placed database. It took 13 minutes on a clean clone with an empty HOME
+(commit 4375e4a, 7 of 7 passed).
 
 Other targets, by stage of work:
 
