@@ -270,6 +270,31 @@ check-clocks:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Repair margins at global route
+# ----------------------------------------------------------------------------
+# Each signal net's load and slew on the global-route estimate (7_groute)
+# against the flow's extraction of the routed layout (8_route), and the
+# margin that this gives; fails if the flow's margin lies below it.
+# MARGIN_SIGNOFF names a sign-off run's folder of the same build, whose
+# parasitics are then compared with the flow's extraction of 9_final.
+MARGIN_SIGNOFF ?=
+MARGIN_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(SRAM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: repair-margins
+repair-margins:
+	@mkdir -p $(FLOW_OUT)/reports $(FLOW_OUT)/logs
+	MARGIN_STEP=estimate MARGIN_LIST=$(FLOW_OUT)/reports/margins_estimate.txt \
+	  $(OPENROAD) -log $(FLOW_OUT)/logs/margins_estimate.log flow/scripts/margins.tcl
+	MARGIN_STEP=extracted MARGIN_LIST=$(FLOW_OUT)/reports/margins_extracted.txt \
+	  $(OPENROAD) -log $(FLOW_OUT)/logs/margins_extracted.log flow/scripts/margins.tcl
+	python3 flow/scripts/margins.py $(FLOW_OUT)/reports/margins_estimate.txt \
+	  $(FLOW_OUT)/reports/margins_extracted.txt $(FLOW_OUT)/reports/repair_margins.txt $(MARGIN_LIBS) \
+	  $(if $(MARGIN_SIGNOFF),--spef $(FLOW_OUT)/9_final_slow.spef $(MARGIN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    --spef $(FLOW_OUT)/9_final_fast.spef $(MARGIN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef)
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain
 # ----------------------------------------------------------------------------
 SCAN_NETLIST ?=
