@@ -215,6 +215,9 @@ def main():
         read_liberty(path, limits)
 
     common = sorted(set(estimate) & set(extracted))
+    if len(common) < 0.99 * max(len(estimate), len(extracted)):
+        fail(f"the lists share {len(common)} nets of {len(estimate)} and {len(extracted)}: "
+             "not the same layout, or a list cut short")
     rows = {"capacitance": [], "slew": []}
     over = {"capacitance": 0, "slew": 0}
     near = {"capacitance": 0, "slew": 0}
