@@ -363,6 +363,23 @@ it moved nine branches and padded none, added one hold cell and 7 fanout
 buffers and resized one gate, and rerouted 37 nets (26 touched, 11 in
 their way), with no marker, open or antenna.
 
+Slew and capacitance are repaired at global route with margins of 60% on
+the global-route estimate, which carries the sign-off factors. ``make
+repair-margins`` measures what the margin must cover on a routed build:
+each signal net's load and worst slew on the global-route estimate against
+the flow's extraction before the ECO stage. On release7's build (run
+margins1), over the nets estimated at 20% of a limit or more, extraction
+gave 0.881 times the estimated load at the median and 1.863 times at the
+99th percentile (2.421 at most), and 0.930 and 1.977 times the slew (2.508
+at most). A net that the repair leaves at its bound stays under the ECO
+stage's threshold, 80% of its limit, at the 99th percentile with a margin
+of 1 - 0.8 / 1.977, 59.5%, which rounds up to the 60% that the flow sets:
+the setting stands and gives no cell area back. At 50% the same ratios
+would leave 75 to 114 nets to the ECO stage and 10 to 14 over their limits
+before it. The flow's extraction of the final layout and the sign-off
+command's parasitics hold equal capacitance on every net at both corners,
+so the ratios carry over to the sign-off figures.
+
 7 Floorplan
 ===========
 

@@ -112,4 +112,6 @@ make final and make signoff at c6e49a9 on a copy of release6's build
 folder, which rebuilt only the ECO stage and what follows it, with the ECO
 stage's moves of late clock branches. release7 is one whole make signoff
 from an empty build folder at c6e49a9 (runs/release7.rst); it built
-lift1's layout byte for byte.
+lift1's layout byte for byte. margins1 is make repair-margins at f2ced77 on
+release7's build folder, which measures the global-route estimate against
+extraction and changes no database (runs/margins1.rst); it has no row.

@@ -81,6 +81,16 @@ Weaknesses that remain, each with what limits it:
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
 
+The global-route repair margins of 60% on slew and capacitance were set
+from measurement (run margins1, runs/margins1.rst, `make repair-margins` on
+release7's build): at the 99th percentile extraction gave 1.863 times the
+global-route estimate of a net's load and 1.977 times its slew, and 60% is
+the margin that keeps such a net under the ECO stage's threshold of 80% of
+its limit. The setting stands, so no cell area is given back; the repair
+at 60% added 1,421 buffers, +0.5% of cell area at global route. The
+flow's extraction of the final layout and the sign-off command's parasitics
+are equal net for net at both corners.
+
 ## Run release6
 
 Run release6 was one whole `make signoff` from an empty build folder at
@@ -217,6 +227,7 @@ Other targets, by stage of work:
 | `make ci-place` | Flow through placement with its checks |
 | `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
+| `make repair-margins` | Global-route estimate against extraction, net by net, and the repair margin that this gives (`MARGIN_SIGNOFF=` a sign-off folder also compares the flow's extraction with its parasitics) |
 | `make check-views` | Reads the views back and compares them with the sign-off slack |
 | `make size-report` | Cells and area by unit and by stage |
 | `make image image-final` | Pictures of the placed and the final layout |
