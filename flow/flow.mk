@@ -147,15 +147,23 @@ $(FLOW_OUT)/8_route.odb: $(STAMPS)/8_route
 # Repair on extracted parasitics. Extraction runs in a session of its own,
 # since it reorders wires that the router then cannot read. The repair
 # session ends with a trial route that names the held nets in the way, and
-# the route session releases them and routes only the touched nets. It
-# stops on a changed held net, a router marker on a rerouted net, an
-# antenna or an open net in its own extraction.
+# the route session releases them and routes only the touched nets. Nets
+# that its route leaves over the antenna ratio get diodes there, and a
+# third session routes them. It stops on a changed held net, a router
+# marker on a rerouted net, an antenna or an open net in its own
+# extraction.
 $(FLOW_OUT)/8_eco.odb: $(STAMPS)/8_eco
 	EXTRACT_STAGE=8_route $(OPENROAD) -log $(FLOW_OUT)/logs/8_route_extract.log flow/scripts/extract.tcl
 	ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=repair $(call TIMED,8_eco_repair) \
 	  $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco_repair.log flow/scripts/eco.tcl
+	rm -f $(FLOW_OUT)/8_eco.odb $(FLOW_OUT)/8_eco_antenna.odb $(FLOW_OUT)/reports/8_eco_antenna_nets.txt
 	ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=route $(call TIMED,8_eco) \
 	  $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco.log flow/scripts/eco.tcl
+	test -f $(FLOW_OUT)/reports/8_eco_antenna_nets.txt
+	if [ -s $(FLOW_OUT)/8_eco_antenna.odb ]; then \
+	  ECO_FROM=8_route ECO_STAGE=8_eco ECO_STEP=antenna $(call TIMED,8_eco_antenna) \
+	    $(OPENROAD) -log $(FLOW_OUT)/logs/8_eco_antenna.log flow/scripts/eco.tcl; fi
+	test -f $@
 
 $(FLOW_OUT)/9_final.odb: $(STAMPS)/9_final
 	$(call TIMED,9_final) $(OPENROAD) -log $(FLOW_OUT)/logs/9_final.log flow/scripts/final.tcl

@@ -14,10 +14,11 @@ set eco_threads 4
 set_thread_count $eco_threads
 
 read_kit
-if {$step eq "repair"} {
-  read_db $out/$from.odb
-} else {
-  read_db $out/${stage}_repair.odb
+switch $step {
+  repair  { read_db $out/$from.odb }
+  route   { read_db $out/${stage}_repair.odb }
+  antenna { read_db $out/${stage}_antenna.odb }
+  default { error "eco: unknown step $step" }
 }
 set block [ord::get_db_block]
 set_dont_use $dont_use
@@ -779,27 +780,38 @@ if {$step eq "repair"} {
     blockers [llength $blockers]]
   close $eco_log
 } else {
-  # --------------------------------------------------------------------------
-  # Route of touched and blocking nets
-  # --------------------------------------------------------------------------
   set eco_log [open $out/reports/${stage}_steps.txt a]
   set changed [lmap line [read_list $out/reports/${stage}_cells.txt] {lindex $line 0}]
-  set touched [read_list $out/reports/${stage}_touched.txt]
-  set blockers {}
-  if {[file size $out/reports/${stage}_blockers.txt] > 1} {
-    set blockers [read_list $out/reports/${stage}_blockers.txt]
-  }
-  set wires [wire_signatures]
-  foreach name $blockers {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$step eq "route"} {
+    # ------------------------------------------------------------------------
+    # Route of touched and blocking nets
+    # ------------------------------------------------------------------------
+    set routed [read_list $out/reports/${stage}_touched.txt]
+    set wires [wire_signatures]
+    if {[file size $out/reports/${stage}_blockers.txt] > 1} {
+      set blockers [read_list $out/reports/${stage}_blockers.txt]
+      foreach name $blockers {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend routed {*}$blockers
     }
+    set to_route $routed
+  } else {
+    # ------------------------------------------------------------------------
+    # Route of the nets that took diodes
+    # ------------------------------------------------------------------------
+    set routed [read_list $out/reports/${stage}_rerouted.txt]
+    set to_route [read_list $out/reports/${stage}_antenna_nets.txt]
+    lappend changed {*}[lmap line [read_list $out/reports/${stage}_antenna_cells.txt] {lindex $line 0}]
+    lappend routed {*}$to_route
+    set wires [wire_signatures]
   }
-  set routed [concat $touched $blockers]
   set markers {}
-  if {[llength $routed]} {
-    route_nets $routed $eco_route_iterations
+  if {[llength $to_route]} {
+    route_nets $to_route $eco_route_iterations
     set markers [read_markers $out/reports/${stage}_drc.rpt]
   }
 
@@ -816,6 +828,57 @@ if {$step eq "repair"} {
   set antennas [check_antennas -report_file $out/reports/${stage}_antennas.txt]
   set routed_ok [design_is_routed -verbose]
   write_list $out/reports/${stage}_rerouted.txt $routed
+
+  # --------------------------------------------------------------------------
+  # Diodes on the route's own antenna nets
+  # --------------------------------------------------------------------------
+  # The route step gives each net that it leaves over the antenna ratio a
+  # diode, with every other cell locked, and hands the nets to the antenna
+  # step, whose new session routes them: a second detailed_route in one
+  # session still holds the wires that the first one read (run eco1).
+  # Run route12 stopped on one such net. The antenna step does not repeat.
+  set diode_nets {}
+  if {$step eq "route" && $antennas && ![llength $stray] && ![llength $own] && $routed_ok} {
+    set cells [cell_snapshot]
+    set pins [pin_signatures]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    global_route -start_incremental
+    repair_antennas $antenna_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_margin
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set diodes [place_changed $cells]
+    foreach name $diodes {
+      if {[[[$block findInst $name] getMaster] getName] ne $antenna_cell} {
+        error "antenna repair placed a cell other than a diode: $name"
+      }
+    }
+    set diode_nets [differing $pins [pin_signatures]]
+    foreach name $diode_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+        error "antenna repair changed a clock trunk or removed a net: $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/${stage}_antenna_congestion.rpt
+    write_new_cells $out/reports/${stage}_antenna_cells.txt $diodes
+    log_summary diodes [list antennas $antennas diodes [llength $diodes] nets [llength $diode_nets]]
+  }
+  write_list $out/reports/${stage}_antenna_nets.txt $diode_nets
+  if {[llength $diode_nets]} {
+    write_db $out/${stage}_antenna.odb
+    close $eco_log
+    return
+  }
   save_stage $stage $from
 
   # --------------------------------------------------------------------------
@@ -830,7 +893,8 @@ if {$step eq "repair"} {
   report_clock_slack $out/reports/${stage}_slack.txt slow
   report_clock_slack $out/reports/${stage}_slack_fast.txt fast
   set opens [spef_opens $out/${stage}_check.spef]
-  log_summary after [concat [list rerouted [llength $routed] rewired [llength $moved] stray [llength $stray] \
+  log_summary [expr {$step eq "route" ? "after" : "after_diodes"}] \
+    [concat [list rerouted [llength $routed] rewired [llength $moved] stray [llength $stray] \
     markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
     antennas $antennas opens [llength $opens]] [timing_summary]]
   close $eco_log
