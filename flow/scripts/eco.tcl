@@ -877,45 +877,45 @@ if {$step eq "repair"} {
   if {[llength $diode_nets]} {
     write_db $out/${stage}_antenna.odb
     close $eco_log
-    return
-  }
-  save_stage $stage $from
+  } else {
+    save_stage $stage $from
 
-  # --------------------------------------------------------------------------
-  # Reports after the ECO
-  # --------------------------------------------------------------------------
-  # Extraction reorders wires, so it follows the checkpoint
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/${stage}_check.spef
-  read_corner_spefs $out/${stage}_check.spef
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
-  report_clock_slack $out/reports/${stage}_slack.txt slow
-  report_clock_slack $out/reports/${stage}_slack_fast.txt fast
-  set opens [spef_opens $out/${stage}_check.spef]
-  log_summary [expr {$step eq "route" ? "after" : "after_diodes"}] \
-    [concat [list rerouted [llength $routed] rewired [llength $moved] stray [llength $stray] \
-    markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
-    antennas $antennas opens [llength $opens]] [timing_summary]]
-  close $eco_log
+    # ------------------------------------------------------------------------
+    # Reports after the ECO
+    # ------------------------------------------------------------------------
+    # Extraction reorders wires, so it follows the checkpoint
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/${stage}_check.spef
+    read_corner_spefs $out/${stage}_check.spef
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
+    report_clock_slack $out/reports/${stage}_slack.txt slow
+    report_clock_slack $out/reports/${stage}_slack_fast.txt fast
+    set opens [spef_opens $out/${stage}_check.spef]
+    log_summary [expr {$step eq "route" ? "after" : "after_diodes"}] \
+      [concat [list rerouted [llength $routed] rewired [llength $moved] stray [llength $stray] \
+      markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
+      antennas $antennas opens [llength $opens]] [timing_summary]]
+    close $eco_log
 
-  set failures {}
-  if {[llength $stray]} {
-    lappend failures "[llength $stray] held nets changed ([lrange $stray 0 9])"
-  }
-  if {[llength $own]} {
-    lappend failures "[llength $own] router markers on rerouted nets"
-  }
-  if {$antennas} {
-    lappend failures "$antennas antenna nets"
-  }
-  if {!$routed_ok} {
-    lappend failures "unrouted nets"
-  }
-  if {[llength $opens]} {
-    lappend failures "[llength $opens] nets open in extraction ([lrange $opens 0 9])"
-  }
-  if {[llength $failures]} {
-    error "$stage: [join $failures {, }]"
+    set failures {}
+    if {[llength $stray]} {
+      lappend failures "[llength $stray] held nets changed ([lrange $stray 0 9])"
+    }
+    if {[llength $own]} {
+      lappend failures "[llength $own] router markers on rerouted nets"
+    }
+    if {$antennas} {
+      lappend failures "$antennas antenna nets"
+    }
+    if {!$routed_ok} {
+      lappend failures "unrouted nets"
+    }
+    if {[llength $opens]} {
+      lappend failures "[llength $opens] nets open in extraction ([lrange $opens 0 9])"
+    }
+    if {[llength $failures]} {
+      error "$stage: [join $failures {, }]"
+    }
   }
 }
