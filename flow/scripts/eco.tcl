@@ -419,6 +419,7 @@ set eco_probe_iterations 1
 set eco_route_iterations 8
 # The weakest buffer left 0.32 pF on a routed ECO net in the first trial
 set eco_dont_use    {sg13g2_buf_1}
+set eco_antenna_margin 0
 set_dont_use [concat $dont_use $eco_dont_use]
 
 # Early clock branches. The tree stage balances core_clk on the placement
@@ -837,6 +838,9 @@ if {$step eq "repair"} {
   # step, whose new session routes them: a second detailed_route in one
   # session still holds the wires that the first one read (run eco1).
   # Run route12 stopped on one such net. The antenna step does not repeat.
+  # The repair has no list of nets; with no ratio margin it finds the same
+  # nets as check_antennas, where the routing stage's 30% would also give
+  # diodes to held nets under the ratio.
   set diode_nets {}
   if {$step eq "route" && $antennas && ![llength $stray] && ![llength $own] && $routed_ok} {
     set cells [cell_snapshot]
@@ -849,7 +853,7 @@ if {$step eq "repair"} {
       }
     }
     global_route -start_incremental
-    repair_antennas $antenna_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_margin
+    repair_antennas $antenna_cell -diode_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
