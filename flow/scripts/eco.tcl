@@ -840,7 +840,8 @@ if {$step eq "repair"} {
   # Run route12 stopped on one such net. The antenna step does not repeat.
   # The repair has no list of nets; with no ratio margin it finds the same
   # nets as check_antennas, where the routing stage's 30% would also give
-  # diodes to held nets under the ratio.
+  # diodes to held nets under the ratio. On detailed routes the tool takes
+  # one iteration (GRT-0121).
   set diode_nets {}
   if {$step eq "route" && $antennas && ![llength $stray] && ![llength $own] && $routed_ok} {
     set cells [cell_snapshot]
@@ -853,7 +854,7 @@ if {$step eq "repair"} {
       }
     }
     global_route -start_incremental
-    repair_antennas $antenna_cell -diode_only -iterations $antenna_iterations -ratio_margin $eco_antenna_margin
+    repair_antennas $antenna_cell -diode_only -iterations 1 -ratio_margin $eco_antenna_margin
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
