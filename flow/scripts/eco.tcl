@@ -853,6 +853,12 @@ if {$step eq "repair"} {
         lappend locked $inst
       }
     }
+    set wired {}
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL"} {
+        lappend wired $net
+      }
+    }
     global_route -start_incremental
     repair_antennas $antenna_cell -diode_only -iterations 1 -ratio_margin $eco_antenna_margin
     foreach inst $locked {
@@ -875,10 +881,26 @@ if {$step eq "repair"} {
       }
     }
     global_route -end_incremental -congestion_report_file $out/reports/${stage}_antenna_congestion.rpt
+    # Nets with pins beside a diode lose their wires in this step, without a
+    # message (nine around one diode in run ant1): they are routed again
+    # with the diode nets. A clock trunk among them stops the stage.
+    set unwired {}
+    foreach net $wired {
+      if {[$net getWire] eq "NULL" && [$net getName] ni $diode_nets} {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          error "the antenna repair's global route took the wires off clock trunk [$net getName]"
+        }
+        lappend unwired [$net getName]
+      }
+    }
     write_new_cells $out/reports/${stage}_antenna_cells.txt $diodes
-    log_summary diodes [list antennas $antennas diodes [llength $diodes] nets [llength $diode_nets]]
+    log_summary diodes [list antennas $antennas diodes [llength $diodes] nets [llength $diode_nets] \
+      unwired [llength $unwired]]
+    lappend diode_nets {*}$unwired
   }
-  write_list $out/reports/${stage}_antenna_nets.txt $diode_nets
+  if {$step eq "route"} {
+    write_list $out/reports/${stage}_antenna_nets.txt $diode_nets
+  }
   if {[llength $diode_nets]} {
     write_db $out/${stage}_antenna.odb
     close $eco_log
