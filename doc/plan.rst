@@ -363,6 +363,19 @@ it moved nine branches and padded none, added one hold cell and 7 fanout
 buffers and resized one gate, and rerouted 37 nets (26 touched, 11 in
 their way), with no marker, open or antenna.
 
+A net that the ECO's route leaves over the antenna ratio gets a diode in
+the route session (repair_antennas with no ratio margin, so that only nets
+over the ratio take one, every other cell locked), and a third session
+routes the diode nets, since a second detailed route in one session still
+holds the wires that the first one read. Nets with pins beside a new diode
+lose their wires in that step, without a message, and are routed with
+them; a clock trunk among them stops the stage. Runs ant1 and ant2 rebuilt
+route12's ECO, which had stopped on one antenna net. Run ant2 gave it one
+diode, found nine nets without wires beside it and routed the ten in the
+antenna step with no marker, antenna or open, setup +0.453 ns and fast hold +0.040 ns after it
+(runs/ant1.rst). On release7's build the stage takes none of this and
+gives release7's layout byte for byte (run repro10).
+
 Slew and capacitance are repaired at global route with margins of 60% on
 the global-route estimate, which carries the sign-off factors. ``make
 repair-margins`` measures what the margin must cover on a routed build:

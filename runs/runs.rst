@@ -115,3 +115,9 @@ from an empty build folder at c6e49a9 (runs/release7.rst); it built
 lift1's layout byte for byte. margins1 is make repair-margins at f2ced77 on
 release7's build folder, which measures the global-route estimate against
 extraction and changes no database (runs/margins1.rst); it has no row.
+ant1 and ant2 are the ECO stage's route and antenna steps at 1aee7fb and
+d404067 on route12's layout, rebuilt to its ECO repair at 497c9c8
+(runs/ant1.rst); ant1 stopped on nine nets without wires, ant2 ended clean.
+They have no row, since no final stage followed. repro10 is make gds at
+d404067 on a copy of release7's build folder, which reran the ECO stage and
+what follows it and gave release7's layout byte for byte; it has no row.

@@ -75,11 +75,33 @@ Weaknesses that remain, each with what limits it:
   the routed layout only where an earlier trunk net of the same gating
   with room lies within 200 um; in release7 every branch above its ceiling
   found one.
-- The ECO stage has no antenna repair of its own and stops on any antenna
-  net left after its route: run route12 stopped there on one net.
+- The ECO stage's antenna repair (a diode on each net that its route
+  leaves over the ratio, routed in a third session) has run on one layout
+  only, route12's rebuilt ECO with one antenna net (run ant2, below), and
+  the sign-off command did not judge that layout. A net with pins beside a
+  new diode loses its wires there without a message from the tool; the
+  stage routes such nets again and stops if one is a clock trunk.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
+
+## Since release7
+
+Two changes to the flow and one measurement followed release7. Main at
+commit d404067 builds release7's layout: run repro10, `make gds` on a copy
+of release7's build folder, reran the ECO stage and everything after it and
+gave every DEF, netlist and SDC equal to release7's, the GDS but for its
+dates. The sign-off command was not run again on it.
+
+- The ECO stage gives a diode to each net that its route leaves over the
+  antenna ratio and routes those nets in a third session (commits cc48c31
+  to d404067, runs/ant1.rst). Rebuilt, route12's ECO had stopped on one
+  such net; with the change (run ant2) it took one diode, routed ten nets
+  again (the diode's net and nine that lost their wires beside the diode)
+  and ended with no router marker, antenna or open. Release7's ECO has no
+  antenna net and takes none of this.
+- `make repair-margins` measures the global-route estimate against
+  extraction (run margins1, below).
 
 The global-route repair margins of 60% on slew and capacitance were set
 from measurement (run margins1, runs/margins1.rst, `make repair-margins` on
@@ -223,7 +245,7 @@ Other targets, by stage of work:
 | `make proofs` | Induction proofs that mutant survivors 110 and 96 change no output |
 | `make synth floorplan scan pdn place` | Flow stages, each with its checkpoint in build/flow |
 | `make cts groute route eco final gds views` | Clock tree, routing, ECO, fill, GDS and the hand-off views |
-| `make eco` | Moves of late clock branches, padding of early ones and repair on extracted parasitics after routing, ahead of the final stage |
+| `make eco` | Moves of late clock branches, padding of early ones and repair on extracted parasitics after routing, ahead of the final stage; diodes on the nets that its route leaves over the antenna ratio |
 | `make ci-place` | Flow through placement with its checks |
 | `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
