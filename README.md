@@ -232,8 +232,8 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 13 minutes on a clean clone with an empty HOME
-(commit 4375e4a, 7 of 7 passed).
+placed database. It took 12 minutes on a clean clone with an empty HOME
+(commit babf9ef, 7 of 7 passed).
 
 Other targets, by stage of work:
 
