@@ -80,10 +80,24 @@ corner (route12's ECO had read +0.472 ns after its route) and hold at
 2,101 s, most of it in eight router iterations that the 546 held markers
 keep from ending early.
 
-ant2's layout was not taken further: final stage, GDS and the sign-off
-command were not run on it, so the sign-off antenna check did not see the
-diode. route12's layout misses the own clock checks (core_clk 2.738 ns on
-the routed layout) and is no release candidate.
+The final stage (flow/scripts/final.tcl) and the GDS then ran on ant2's
+ECO database, by the same script, and the sign-off command judged the
+layout in its own --out::
+
+   signoff run signoff/vigor_mfe.toml --only antenna,routing,parasitics,electrical,slack,lvs
+   PASS  antenna      1 of 1 items passed, 81 s
+   PASS  parasitics   3 of 3 items passed, 170 s
+   PASS  electrical   19 of 19 items passed, 170 s
+           note: antenna diodes count as capacitance, and not as fanout
+   PASS  slack        42 of 42 items passed, 172 s
+   PASS  routing      6 of 6 items passed, 899 s
+   PASS  lvs          11 of 11 items passed, 1248 s
+   figures: wire_length_um=5.4767e+06 period_ns=11.625 setup_slack_ns=0.45349 hold_slack_ns=0.040317
+   SIGNOFF PARTIAL vigor_mfe (not signed off): 6 passed
+
+Its setup and hold equal the ECO stage's figures. DRC and the other checks
+were not run on this layout. route12's layout misses the own clock checks
+(core_clk 2.738 ns on the routed layout) and is no release candidate.
 
 The layout without antenna nets
 ===============================

@@ -77,8 +77,9 @@ Weaknesses that remain, each with what limits it:
   found one.
 - The ECO stage's antenna repair (a diode on each net that its route
   leaves over the ratio, routed in a third session) has run on one layout
-  only, route12's rebuilt ECO with one antenna net (run ant2, below), and
-  the sign-off command did not judge that layout. A net with pins beside a
+  only, route12's rebuilt ECO with one antenna net (run ant2, below); the
+  sign-off command's antenna, routing, parasitics, electrical, slack and
+  LVS checks passed on it, and DRC was not run. A net with pins beside a
   new diode loses its wires there without a message from the tool; the
   stage routes such nets again and stops if one is a clock trunk.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
@@ -98,7 +99,9 @@ dates. The sign-off command was not run again on it.
   to d404067, runs/ant1.rst). Rebuilt, route12's ECO had stopped on one
   such net; with the change (run ant2) it took one diode, routed ten nets
   again (the diode's net and nine that lost their wires beside the diode)
-  and ended with no router marker, antenna or open. Release7's ECO has no
+  and ended with no router marker, antenna or open; on its final layout
+  the sign-off command passed antenna, routing, parasitics, electrical,
+  slack (setup +0.453 ns, hold +0.040 ns) and LVS. Release7's ECO has no
   antenna net and takes none of this.
 - `make repair-margins` measures the global-route estimate against
   extraction (run margins1, below).
