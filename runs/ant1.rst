@@ -80,9 +80,10 @@ corner (route12's ECO had read +0.472 ns after its route) and hold at
 2,101 s, most of it in eight router iterations that the 546 held markers
 keep from ending early.
 
-The final stage (flow/scripts/final.tcl) and the GDS then ran on ant2's
-ECO database, by the same script, and the sign-off command judged the
-layout in its own --out::
+The final stage then ran on ant2's ECO database (openroad with
+flow/scripts/final.tcl), make's GDS rule with that database taken as built
+(``make build/flow/9_final.gds -o build/flow/9_final.odb``), and the
+sign-off command judged the layout in its own --out::
 
    signoff run signoff/vigor_mfe.toml --only antenna,routing,parasitics,electrical,slack,lvs
    PASS  antenna      1 of 1 items passed, 81 s
