@@ -75,6 +75,12 @@ module vigor_release (
 
   logic        started;
   logic [12:0] expected;
+  logic        in_order;
+  logic        early_valid;
+  logic        early_before;
+  logic [2:0]  early_slot;
+  logic        restart_settled;
+  logic        restart_early;
   logic        track_valid;
   logic [2:0]  track_slot;
   logic        track_ok;
@@ -225,9 +231,11 @@ module vigor_release (
   assign checked_earlier = earlier_valid && (earlier_seconds_below || (earlier_seconds_equal && earlier_ticks_below));
   assign checked_passed  = passed_valid && (passed_seconds_below || (passed_seconds_equal && passed_ticks_within));
 
-  // Candidate: earliest full slot before the first release, then the slot of the next count
+  // Candidate: the slot of the next count while one holds it, else the
+  // earliest full slot
+  assign in_order     = started && match_any;
   assign track_ok     = track_valid && full[track_slot];
-  assign candidate_ok = track_ok && track_stamp_good && (!started || match[track_slot]);
+  assign candidate_ok = track_ok && track_stamp_good && (!in_order || match[track_slot]);
   assign track_take   = checked_full && full[checked_slot] && !track_moved && (!track_ok || checked_earlier);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,8 +245,8 @@ module vigor_release (
       track_moved <= 1'b0;
     end else begin
       track_moved <= 1'b0;
-      if (started) begin
-        track_valid <= match_any;
+      if (in_order) begin
+        track_valid <= 1'b1;
         track_slot  <= match_slot;
       end else if (track_take) begin
         track_valid <= 1'b1;
@@ -326,6 +334,26 @@ module vigor_release (
     end
   end
 
+  // Restart check. A candidate without the next count may go only if its
+  // release time is not later than the muting deadline, so the compare is
+  // registered here and tied to the slot that it was made for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_valid  <= 1'b0;
+      early_before <= 1'b0;
+      early_slot   <= '0;
+    end else begin
+      early_valid  <= release_valid && candidate_ok && (release_slot == track_slot)
+                   && (candidate_slot == track_slot) && delay_quiet && deadline_fresh;
+      early_before <= ({release_seconds, release_ticks} <= {deadline_seconds, deadline_ticks});
+      early_slot   <= release_slot;
+    end
+  end
+
+  assign restart_settled = early_valid && (early_slot == track_slot) && release_valid && candidate_ok
+                        && (release_slot == track_slot) && (candidate_slot == track_slot) && delay_quiet;
+  assign restart_early   = restart_settled && early_before;
+
   // Stale threshold, local time less the delay. The ticks are split at bit
   // 17 in carry select. A wrap adds 16,384,000, which is 2^24 less 3 x 2^17,
   // so it only takes 3 from the upper part.
@@ -358,21 +386,25 @@ module vigor_release (
 
   assign due = release_valid && candidate_ok && (release_slot == track_slot)
             && (candidate_slot == track_slot) && delay_quiet && time_valid
+            && (!started || match_any || (restart_early && deadline_fresh))
             && (local_time >= {release_seconds, release_ticks});
 
+  // A mute waits while the candidate of a restart is not yet settled
   assign idle         = enable && !enc_busy && !active && !start_valid;
   assign fire_release = due && idle;
   assign fire_mute    = started && deadline_fresh && !match_any && idle && time_valid
+                     && (!(|full) || (restart_settled && !early_before))
                      && (local_time >= {deadline_seconds, deadline_ticks});
 
-  // Only a mute can follow a release without a buffered next frame
-  assign mute_next     = started && !match_any;
+  // Without a buffered next frame, only a restart candidate due by the
+  // deadline is released, and a mute codes the next count otherwise
+  assign mute_next     = started && !match_any && !restart_early;
   assign release_count = count[release_slot];
 
   // Stale drop of a passed slot that is not next
-  assign checked_next = started ? (match_any && (match_slot == checked_slot))
-                                : (!track_ok || (checked_slot == track_slot) || checked_earlier || track_moved
-                                   || !earlier_valid);
+  assign checked_next = in_order ? (match_slot == checked_slot)
+                                 : (!track_ok || (checked_slot == track_slot) || checked_earlier || track_moved
+                                    || !earlier_valid);
 
   assign stale = checked_full && full[checked_slot] && checked_passed && !checked_next
               && !start_valid && !free_pending && !(enc_done && active);

@@ -275,6 +275,7 @@ module vigor_release_tb;
     longint base;
     longint stamp5;
     longint last;
+    int     first;
 
     now = 5000 * TicksPerSecond + 16_000_000;
     time_valid = 1'b1;
@@ -282,8 +283,8 @@ module vigor_release_tb;
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
-    // Frames out of slot order, one missing (8), one not in sequence (500),
-    // and one due together with frame 6 (600)
+    // Frames out of slot order, one missing (8), one not in sequence (500)
+    // that restarts the order, and one due together with frame 6 (600)
     base   = now + 100_000;
     stamp5 = base;
     put(0, 7, base + 2 * Period);
@@ -304,8 +305,8 @@ module vigor_release_tb;
     expect_entry(1, "R6", stamp5 + Period + Delay);
     expect_entry(2, "S600", -1);
     expect_entry(3, "R7", stamp5 + 2 * Period + Delay);
-    expect_entry(4, "S500", -1);
-    expect_entry(5, "M8", stamp5 + 3 * Period + Delay);
+    expect_entry(4, "R500", -1);
+    expect_entry(5, "M501", stamp5 + 3 * Period + 1000 + Delay);
     expect_entry(6, "R9", stamp5 + 4 * Period + Delay);
     check_latency("release after mute", 4, 4);
     if (!next_valid || next_count != 13'd10) begin
@@ -367,6 +368,37 @@ module vigor_release_tb;
     end
     time_valid = 1'b1;
     repeat (5) @(negedge clk);
+
+    // Source restart after a fresh reset: counts jump from 4999 to 1234,
+    // whose release time is the muting deadline, then to 77, due before its
+    // deadline, after which 78 is lost and muted in its own period
+    while (enc_busy || start_valid) @(negedge clk);
+    repeat (5) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    first = log.size();
+    base  = now + 100_000;
+    put(0, 4998, base);
+    put(1, 4999, base + Period);
+    put(2, 1234, base + 2 * Period);
+    put(3, 1235, base + 3 * Period);
+    put(4, 77, base + 4 * Period - 50_000);
+    put(5, 79, base + 6 * Period - 50_000);
+    base += Delay + 16_384;
+    wait_until(base + 6 * Period + 10 * Step);
+    expect_entry(first, "R4998", base);
+    expect_entry(first + 1, "R4999", base + Period);
+    expect_entry(first + 2, "R1234", base + 2 * Period);
+    expect_entry(first + 3, "R1235", base + 3 * Period);
+    expect_entry(first + 4, "R77", base + 4 * Period - 50_000);
+    expect_entry(first + 5, "M78", base + 5 * Period - 50_000);
+    expect_entry(first + 6, "R79", base + 6 * Period - 50_000);
+    if (log.size() != first + 7) begin
+      $display("FAIL restart sequence: %0d entries, expected 7", log.size() - first);
+      errors++;
+    end
 
     foreach (log[i]) $display("log %0d %s at %0d", i, log[i], log_time[i]);
     if (errors == 0) begin
