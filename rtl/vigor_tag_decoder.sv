@@ -136,6 +136,8 @@ module vigor_tag_decoder (
   // Admission
   logic [7:0]  free;
   logic        free_any;
+  logic        reading_any;
+  logic        slot_wait;
   logic [2:0]  free_slot;
   logic        af_fail;
   logic        eti_fail;
@@ -156,8 +158,11 @@ module vigor_tag_decoder (
   logic [2:0]  scan_slot;
   logic        duplicate;
 
-  // Input register, refilled in the cycle its byte is used
-  assign byte_ready = ((phase == Idle) && !commit_valid && !abandon_valid)
+  // Input register, refilled in the cycle its byte is used. A packet that
+  // finds every slot taken, one of them being read, waits until the encoder
+  // frees that slot, so that 192 ms of frames fit beside the one being coded.
+  assign slot_wait  = byte_first && !free_any && reading_any;
+  assign byte_ready = ((phase == Idle) && !commit_valid && !abandon_valid && !slot_wait)
                    || ((phase == Packet) && !word_pending);
   assign af_ready   = !byte_valid || byte_ready;
 
@@ -310,11 +315,15 @@ module vigor_tag_decoder (
 
   // Lowest free slot
   always_comb begin
-    free_slot = '0;
+    free_slot   = '0;
+    reading_any = 1'b0;
     for (int s = 7; s >= 0; s--) begin
       free[s] = (slot_state[2*s +: 2] == 2'd0);
       if (free[s]) begin
         free_slot = 3'(s);
+      end
+      if (slot_state[2*s +: 2] == 2'd3) begin
+        reading_any = 1'b1;
       end
     end
   end

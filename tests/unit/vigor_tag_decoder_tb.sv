@@ -63,6 +63,8 @@ module vigor_tag_decoder_tb;
   logic         rd_rvalid;
   logic         free_valid = 1'b0;
   logic [2:0]   free_slot = '0;
+  logic         read_start_valid = 1'b0;
+  logic [2:0]   read_start_slot = '0;
 
   int errors = 0;
   int stall_percent = 0;
@@ -134,8 +136,8 @@ module vigor_tag_decoder_tb;
     .rd_word          (rd_word),
     .rd_data          (rd_data),
     .rd_rvalid        (rd_rvalid),
-    .read_start_valid (1'b0),
-    .read_start_slot  (3'd0),
+    .read_start_valid (read_start_valid),
+    .read_start_slot  (read_start_slot),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
     .slot_state       (slot_state),
@@ -440,6 +442,7 @@ module vigor_tag_decoder_tb;
     frame_t f;
     frame_t g;
     int base;
+    int refused;
     int slot;
     bytes_t p;
 
@@ -626,6 +629,38 @@ module vigor_tag_decoder_tb;
     send(af_packet(frame_payload(f, 0), 0, 1'b1, 8'h54), 0);
     settle();
     expect_event("af", "no slot with bad CRC", base);
+
+    // Every slot taken, one being read: the packet waits for that slot
+    @(negedge clk);
+    read_start_valid = 1'b1;
+    read_start_slot  = 3'd5;
+    @(negedge clk);
+    read_start_valid = 1'b0;
+    settle();
+    if (slot_state != 16'hAEAA) begin
+      $display("FAIL slot wait: slots %h, expected slot 5 read", slot_state);
+      errors++;
+    end
+    f = make_frame(201, 41, 1, 491_520);
+    base    = counts["commit"];
+    refused = counts["noslot"];
+    fork
+      send(good_packet(f), 0);
+      begin
+        repeat (400) @(negedge clk);
+        if (counts["noslot"] != refused || counts["commit"] != base) begin
+          $display("FAIL slot wait: refused or committed while slot 5 is read");
+          errors++;
+        end
+        free_valid = 1'b1;
+        free_slot  = 3'd5;
+        @(negedge clk);
+        free_valid = 1'b0;
+      end
+    join
+    settle();
+    expect_event("commit", "slot wait", base);
+    check_slot("slot wait", 5, f);
     free_all();
 
     // Back to back without gaps
