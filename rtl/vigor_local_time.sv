@@ -23,6 +23,7 @@ module vigor_local_time (
 // verilator lint_on SYNCASYNCNET
 
   localparam logic [23:0] LAST_TICK = 24'd16_383_999;
+  localparam logic [4:0]  SET_HOLD  = 5'd17;
 
   // Reference side
   logic        pps_sample;
@@ -40,8 +41,8 @@ module vigor_local_time (
   logic        acknowledge;
   logic        take;
   logic        take_set;
-  logic        due_pending;
-  logic [31:0] due_seconds;
+  logic [4:0]  set_hold_count;
+  logic        set_due;
 
   // Reference side snapshot, read by the core after the acknowledge
   logic        snapshot_valid;
@@ -101,9 +102,11 @@ module vigor_local_time (
   );
 
   // The request takes one stage more than the core reset, so a request
-  // cleared by that reset is never taken.
-  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
-    if (!ref_rst_n) begin
+  // cleared by that reset is never taken. The request and the acknowledge
+  // clear synchronously, under ref_hold, so that the snapshot load below
+  // can only fall when ref_rst_n asserts.
+  always_ff @(posedge ref_clk) begin
+    if (ref_hold) begin
       request_seen <= 1'b0;
     end else begin
       request_seen <= request_sync;
@@ -113,9 +116,19 @@ module vigor_local_time (
   assign take     = ~ref_hold & (request_seen != acknowledge);
   assign take_set = take & request_set;
 
-  // A set that arrives with the pps edge applies at that edge
-  assign due_pending = pending | take_set;
-  assign due_seconds = take_set ? request_seconds : pending_seconds;
+  // A set is taken well under 1 us after its request, so holding it for 17
+  // ref_clk cycles (1.04 us) keeps every earlier pps edge from applying it.
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      set_hold_count <= '0;
+    end else if (take_set) begin
+      set_hold_count <= SET_HOLD;
+    end else if (set_hold_count != 5'd0) begin
+      set_hold_count <= set_hold_count - 5'd1;
+    end
+  end
+
+  assign set_due = pending && (set_hold_count == 5'd0) && !take_set;
 
   // Time count
   always_ff @(posedge ref_clk or negedge ref_rst_n) begin
@@ -125,22 +138,23 @@ module vigor_local_time (
       valid           <= 1'b0;
       pending         <= 1'b0;
       pending_seconds <= '0;
-    end else if (pps_edge) begin
-      ticks <= '0;
-      if (due_pending) begin
-        seconds <= due_seconds;
-        valid   <= 1'b1;
-        pending <= 1'b0;
-      end else begin
-        seconds <= seconds + 1'b1;
-      end
     end else begin
-      if (ticks == LAST_TICK) begin
+      if (pps_edge) begin
+        ticks <= '0;
+        if (set_due) begin
+          seconds <= pending_seconds;
+          valid   <= 1'b1;
+          pending <= 1'b0;
+        end else begin
+          seconds <= seconds + 1'b1;
+        end
+      end else if (ticks == LAST_TICK) begin
         ticks   <= '0;
         seconds <= seconds + 1'b1;
       end else begin
         ticks <= ticks + 1'b1;
       end
+
       if (take_set) begin
         pending         <= 1'b1;
         pending_seconds <= request_seconds;
@@ -149,10 +163,8 @@ module vigor_local_time (
   end
 
   // Acknowledge
-  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
-    if (!ref_rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (ref_hold) begin
+  always_ff @(posedge ref_clk) begin
+    if (ref_hold) begin
       acknowledge <= 1'b0;
     end else if (take) begin
       acknowledge <= ~acknowledge;
@@ -166,7 +178,7 @@ module vigor_local_time (
       snapshot_valid   <= valid;
       snapshot_seconds <= seconds;
       snapshot_ticks   <= ticks;
-      snapshot_pending <= due_pending;
+      snapshot_pending <= pending | take_set;
     end
   end
 
@@ -191,9 +203,11 @@ module vigor_local_time (
     .q     (acknowledge_sync)
   );
 
-  // One stage more than the ref reset, as on the ref side
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // One stage more than the ref reset, as on the ref side. The acknowledge
+  // and the request clear synchronously, under core_hold, so that the
+  // request data load can only fall when core_rst_n asserts.
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
       acknowledge_seen <= 1'b0;
     end else begin
       acknowledge_seen <= acknowledge_sync;
@@ -216,17 +230,22 @@ module vigor_local_time (
   end
 
   // Request launch
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      request <= 1'b0;
+    end else if (idle) begin
+      request <= ~request;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      request       <= 1'b0;
       started       <= 1'b0;
       set_in_flight <= 1'b0;
     end else if (core_hold) begin
-      request       <= 1'b0;
       started       <= 1'b0;
       set_in_flight <= 1'b0;
     end else if (idle) begin
-      request       <= ~request;
       started       <= 1'b1;
       set_in_flight <= set_wanted;
     end

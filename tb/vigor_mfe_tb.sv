@@ -249,9 +249,10 @@ module vigor_mfe_tb;
     return ref_count - pps_tick;
   endfunction
 
-  // TIME_SET reaches ref_clk through a handshake, so a pps edge is given 1 us after the request
+  // TIME_SET reaches ref_clk through a handshake and is then held for 1 us, so a pps edge is
+  // given 2 us after the request
   task automatic raise_pps();
-    wait_ns(1000);
+    wait_ns(2000);
     @(negedge ref_clk);
     pps      = 1'b1;
     pps_mark = 1'b1;
