@@ -78,9 +78,11 @@ module vigor_cdc_fifo #(
   );
 
   // The pointer takes one stage more than the reset, so a pointer cleared by
-  // a read reset is never used before that reset holds this side.
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
+  // a read reset is never used before that reset holds this side. The write
+  // side's pointers clear synchronously, under wr_in_reset, so that the
+  // storage write below can only fall when wr_rst_n asserts.
+  always_ff @(posedge wr_clk) begin
+    if (wr_in_reset) begin
       read_gray_seen <= '0;
     end else begin
       read_gray_seen <= read_gray_sync;
@@ -94,11 +96,8 @@ module vigor_cdc_fifo #(
   assign write_binary_next = write_binary + 1'b1;
 
   // Write pointer
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-    end else if (wr_in_reset) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_in_reset) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (push) begin
@@ -107,9 +106,8 @@ module vigor_cdc_fifo #(
     end
   end
 
-  // Storage write. The reset flag is left out of the enable to keep it off the
-  // storage fanout: a word written while the pointer is held is never read.
-  assign store = wr_valid & ~full;
+  // Storage write
+  assign store = wr_valid & ~full & ~wr_in_reset;
 
   always_ff @(posedge wr_clk) begin
     if (store) begin

@@ -88,18 +88,18 @@ reason = "Gray-coded FIFO pointers and event counters, and the toggles of the lo
 [[crossing]]
 scheme = "qualified"
 from   = ["u_edi_fifo.storage", "u_config_fifo.storage", "u_reply_fifo.storage"]
-reason = "FIFO words are read only below the synchronized write pointer, so they are stable when read"
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when read. The write pointer and the synchronized read pointer clear synchronously under wr_in_reset, which the write reset raises asynchronously and which gates the store, and every write valid clears at that reset, so a reset assertion can stop a store but never start one or move its address while the reader may still take a word"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_local_time.snapshot_valid", "u_local_time.snapshot_ticks", "u_local_time.snapshot_seconds",
           "u_local_time.snapshot_pending"]
-reason = "the ref-side snapshot is held while the acknowledge toggle crosses, and the core side loads it only after the toggle arrives"
+reason = "the ref-side snapshot is held while the acknowledge toggle crosses, and the core side loads it only after the toggle arrives. Its load is made from request_seen and acknowledge, which clear synchronously, and is stopped by ref_hold, which ref_rst_n raises asynchronously, so a ref reset assertion can stop a load but never start one"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_local_time.request_seconds", "u_local_time.request_set"]
-reason = "the TIME_SET value is held while the request toggle crosses, and the ref side loads it only after the toggle arrives"
+reason = "the TIME_SET value is held while the request toggle crosses, and the ref side loads it only after the toggle arrives. Its load is made from request and acknowledge_seen, which clear synchronously, and is stopped by core_hold, which core_rst_n raises asynchronously, so a core reset assertion can stop a load but never start one while the ref side may still take a request"
 
 # ----------------------------------------------------------------------------
 # Decks
