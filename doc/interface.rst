@@ -307,7 +307,7 @@ dropped and counted as shown.
    ================================================ ====================
    Rule                                             Counter if broken
    ================================================ ====================
-   A slot was free when the packet started          FRAME_NO_SLOT
+   A slot was free or being read when it started    FRAME_NO_SLOT
    Local time is valid                              FRAME_INVALID_TIME
    No buffered frame has the same count and time    FRAME_DUPLICATE
    Release time is later than local time            FRAME_LATE
@@ -315,7 +315,9 @@ dropped and counted as shown.
    ================================================ ====================
 
 The release time is the timestamp plus NET_DELAY. Times are compared as
-(seconds, ticks) pairs.
+(seconds, ticks) pairs. A packet that finds every slot taken, one of them
+being read by the encoder, waits until that slot is freed, which takes at
+most one coding time.
 
 5 Release and coding
 ====================
@@ -325,16 +327,23 @@ The release time is the timestamp plus NET_DELAY. Times are compared as
 
 Frames are released in frame count order. Before the first release, the
 buffered frame with the earliest release time is next. After it, the frame
-whose count follows the last released one modulo 5,000 is next. The next
-frame is released as soon as the core side's local time is equal to or later
-than its release time and the encoder is idle. The release latency, from
+whose count follows the last released one modulo 5,000 is next while it is
+buffered, and otherwise the buffered frame with the earliest release time.
+The next frame is released as soon as the core side's local time is equal to
+or later than its release time and the encoder is idle. A next frame whose
+count does not follow is released only if its release time is not later
+than the muting deadline below, and the count order then restarts at its
+count. The release latency, from
 that comparison first passing to the frame's first word in the release
 buffer's read register, is at most 5 core_clk cycles when no other read is
 pending. RELEASE_LATENCY holds the last one.
 
-When no buffered frame has the next count 24 ms (393,216 ticks) after the
-last release time, a muted frame with that count is coded, and the next
-deadline is 24 ms later again. If the next frame is buffered but its release
+The muting deadline is 24 ms (393,216 ticks) after the last release time.
+When it has passed and no frame can be released, a muted frame with the
+following count is coded, and the next deadline is 24 ms later again. A lost
+frame is therefore muted in its own period, and a source that restarts with
+other counts is followed from the first deadline after the restart at the
+latest. If the frame with the following count is buffered but its release
 time is later than the deadline, it is waited for, so a larger network delay
 shifts the output without muting. A buffered frame that is not next and whose
 release time has passed is dropped and counted in FRAMES_STALE.
@@ -472,7 +481,7 @@ and saturate at 4,294,967,295. A counter clears when written with any value.
    0x00    ID                 RO   6.3      Identification
    0x01    CONTROL            RW   0x1      Bit 0 release enable
    0x02    NET_DELAY          RW   0        Network delay in ticks, at most 3,145,728
-   0x03    TIME_SET           RW   0        Seconds loaded into local time at next pps
+   0x03    TIME_SET           RW   0        Seconds loaded into local time at a pps edge
    0x04    TIME_STATUS        RO   0        Bit 0 time valid, bit 1 set pending
    0x05    TIME_SECONDS       RO   0        Local time seconds, core side
    0x06    TIME_TICKS         RO   0        Local time ticks, core side
@@ -496,7 +505,7 @@ and saturate at 4,294,967,295. A counter clears when written with any value.
    0x1A    ETI_ERROR          RC   0        TAG items, deti fields or slot overflow
    0x1B    FRAME_LATE         RC   0        Release time already passed at admission
    0x1C    FRAME_FAR          RC   0        Release time beyond 192 ms
-   0x1D    FRAME_NO_SLOT      RC   0        No free slot
+   0x1D    FRAME_NO_SLOT      RC   0        No slot free or being read
    0x1E    FRAME_DUPLICATE    RC   0        Copy of a buffered frame
    0x1F    FRAME_INVALID_TIME RC   0        Local time invalid at admission
    0x20    FRAMES_RELEASED    RC   0        Frames released
@@ -530,8 +539,10 @@ address or resource.
                                          after the request's last byte is read.
                                          NET_DELAY applies to every later comparison,
                                          for frames already buffered too. TIME_SET
-                                         applies at the first pps edge that comes
-                                         1 us or more after the request.
+                                         never applies at a pps edge that comes less
+                                         than 1 us after the request, and applies at
+                                         the first edge that comes 2 us or more after
+                                         it.
    Sub-channel table load and coding     The table is loaded from a frame's slot before
                                          any of its bits is coded, and is not written
                                          while a frame is coded.

@@ -154,7 +154,10 @@ through a two-stage synchronizer. Test mode holds every internal reset
 released. Where two domains share logic (the FIFO sides and the local time
 handshake), each domain sees the other's reset through a synchronizer and
 applies it synchronously, on assertion as well as release. A reset of one
-domain therefore never changes live logic in another asynchronously.
+domain therefore never changes live logic in another asynchronously. The
+registers without reset that another domain reads (FIFO storage, the local
+time snapshot and the TIME_SET request) load under an enable that a reset
+assertion can stop but never raise.
 
 The minimum reset length is 1 us on every reset input. That is 16 ref_clk
 cycles, 86 core_clk cycles and 125 net_clk cycles. A peer domain needs at
@@ -184,7 +187,9 @@ of 255 bytes (8,160 bytes), which carries at most 32 x 207 = 6,624 AF bytes.
 A slot of 768 words (6 KiB) holds a 96-byte FIC in 12 words, a header of 2
 words, 64 stream descriptors, and 690 words (5,520 bytes) of stream data,
 more than the 5,184 bytes of the least protected full CIF (EEP 4-A, rate
-3/4). Eight slots hold 192 ms of frames.
+3/4). Eight slots hold 192 ms of frames, because a frame that arrives while
+the frame being coded still takes the last slot waits for that slot in the
+TAG decoder.
 
 Each class of the interleaver has 3,456 bits a frame, 54 words of 64 bits,
 and class k from 1 to 15 keeps d(k) + 1 frames in its ring. The extra frame

@@ -156,8 +156,10 @@ rd_data [WIDTH-1:0], rd_ready, rd_in_reset.
 Gray pointers cross through vigor_sync. Each side is held in reset while its
 own reset is low or the other side's reset, seen through a vigor_sync, is
 low. The second case is applied synchronously. wr_in_reset and rd_in_reset
-are high while the side is held so. wr_ready is low while the FIFO is full or
-the write side is in reset. Instances: u_edi_fifo (74 bits, 8 words),
+are high while the side is held so. The write side's pointers clear
+synchronously under wr_in_reset, which also gates the storage write, so a
+write reset never changes a word that the reader may still take. wr_ready is
+low while the FIFO is full or the write side is in reset. Instances: u_edi_fifo (74 bits, 8 words),
 u_config_fifo (11 bits, 16 words), u_reply_fifo (9 bits, 16 words, core to
 net).
 
@@ -245,9 +247,10 @@ event_invalid_time.
 
 At af_first it claims the lowest free slot (claim_valid for one cycle). It
 writes the slot as in section 4 and ends with commit or abandon once its last
-write has been taken. A packet that finds no free slot is still checked
-without writing, so that an AF or TAG error is counted ahead of
-FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
+write has been taken. A packet that finds every slot taken, one of them
+being read, holds af_ready low at its first byte until that slot is freed.
+A packet that finds no slot free or being read is still checked without
+writing, so that an AF or TAG error is counted ahead of FRAME_NO_SLOT. The admission rules use the local time snapshot taken after
 the last byte. An item's value is its length in bits rounded up to whole
 bytes, an "est" item numbered outside 1 to 64 is skipped as unknown, and a
 "deti" item too short for the fields that its flags announce is an ETI
@@ -285,9 +288,13 @@ set_pending.
 
 The ref side counts ticks from 0 to 16,383,999 and seconds. A pps rising edge
 sampled on ref_clk starts the next second at tick 0. The second after it is
-the TIME_SET value when one is pending, which also makes time valid. Without
-pps the ticks wrap by themselves. The core side holds a snapshot renewed by
-a request and acknowledge handshake at least once a microsecond.
+the TIME_SET value when one is pending, which also makes time valid. A set
+is taken from the handshake and held for 17 ref_clk cycles (1.04 us) before
+a pps edge may apply it, and a set taken later replaces it. Without pps the
+ticks wrap by themselves. The core side holds a snapshot renewed by a request
+and acknowledge handshake at least once a microsecond. The handshake
+registers clear synchronously under core_hold and ref_hold, so a reset
+assertion never pulses the loads of the request data or the snapshot.
 
 3.6 vigor_release
 -----------------
@@ -308,8 +315,14 @@ the slot. The read of word 0 is on rb_rd_* in the cycle of start_valid, so
 the encoder issues its first read one cycle later at the earliest. A release
 or a muted frame starts only while enable is high and the encoder is idle.
 
-The candidate's release time (timestamp plus net_delay) is registered one
-cycle ahead of the comparison, and the muting deadline likewise. latency
+The candidate is the full slot of the next count while there is one, and
+otherwise the earliest full slot, found by the scan below. The candidate's
+release time (timestamp plus net_delay) is registered one cycle ahead of the
+comparison, and the muting deadline likewise. A candidate without the next
+count is compared with the deadline in a further registered step. It may be
+released only when its release time is not later than the deadline, and a
+muted frame is started only once that step has settled for the current
+candidate. latency
 counts the cycles from the first cycle in which the candidate's time
 comparison passes to rb_rd_rvalid for word 0, both included, so a release
 with the encoder idle reads 4. Stale slots are found by a scan of one slot a
