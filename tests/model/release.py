@@ -40,16 +40,23 @@ def release_timeline(arrivals, net_delay, delay_changes=(), end_tick=None):
     def release_time(arrival):
         return arrival.stamp + net_delay
 
+    def following(arrival):
+        return last_count is not None and arrival.count == (last_count + 1) % COUNT_MODULUS
+
+    # The following count goes first, else the earliest release time
     def next_frame():
         if not buffered:
             return None
-        if last_count is None:
-            return min(buffered, key=release_time)
-        wanted = (last_count + 1) % COUNT_MODULUS
         for arrival in buffered:
-            if arrival.count == wanted:
+            if following(arrival):
                 return arrival
-        return None
+        return min(buffered, key=release_time)
+
+    # A frame that restarts the count must be due by the muting deadline
+    def releasable(arrival, now):
+        if arrival is None or release_time(arrival) > now:
+            return False
+        return last_count is None or following(arrival) or release_time(arrival) <= last_time + FRAME_TICKS
 
     while True:
         candidate = next_frame()
@@ -60,7 +67,7 @@ def release_timeline(arrivals, net_delay, delay_changes=(), end_tick=None):
             times.append(changes[0][0])
         if candidate is not None:
             times.append(release_time(candidate))
-        elif last_count is not None:
+        if last_count is not None and (candidate is None or not following(candidate)):
             times.append(last_time + FRAME_TICKS)
         times += [release_time(arrival) for arrival in buffered if arrival is not candidate]
         if not times or (end_tick is None and not pending and not buffered and not changes):
@@ -91,12 +98,13 @@ def release_timeline(arrivals, net_delay, delay_changes=(), end_tick=None):
         # Release or mute
         while True:
             candidate = next_frame()
-            if candidate is not None and release_time(candidate) <= now:
+            if releasable(candidate, now):
                 buffered.remove(candidate)
                 last_count = candidate.count
                 last_time = release_time(candidate)
                 events.append((now, candidate.count, candidate))
-            elif candidate is None and last_count is not None and last_time + FRAME_TICKS <= now:
+            elif last_count is not None and last_time + FRAME_TICKS <= now and \
+                    (candidate is None or not following(candidate)):
                 last_count = (last_count + 1) % COUNT_MODULUS
                 last_time += FRAME_TICKS
                 events.append((last_time, last_count, None))

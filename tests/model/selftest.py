@@ -352,6 +352,46 @@ def stale_frame():
     assert [count for _, count, _ in events] == [0, 1]
 
 
+@test
+def restart_at_deadline():
+    frame = release.FRAME_TICKS
+    stamps = [(7, 200_000), (40, 200_000 + frame), (41, 200_000 + 2 * frame)]
+    events, drops = timeline(stamps, end=200_000 + 2 * frame)
+    assert [(tick, count, item is None) for tick, count, item in events] == [
+        (200_000, 7, False), (200_000 + frame, 40, False), (200_000 + 2 * frame, 41, False)]
+    assert not drops
+
+
+@test
+def restart_before_deadline():
+    frame = release.FRAME_TICKS
+    stamps = [(7, 200_000), (40, 200_000 + frame - 16_384), (41, 200_000 + 2 * frame - 16_384)]
+    events, drops = timeline(stamps, end=200_000 + 2 * frame)
+    assert [(tick, count) for tick, count, _ in events] == [
+        (200_000, 7), (200_000 + frame - 16_384, 40), (200_000 + 2 * frame - 16_384, 41)]
+    assert not drops
+
+
+@test
+def restart_after_deadline():
+    frame = release.FRAME_TICKS
+    stamps = [(7, 200_000), (40, 200_000 + frame + 1), (41, 200_000 + 2 * frame + 1)]
+    events, drops = timeline(stamps, end=200_000 + 2 * frame + 1)
+    assert [(tick, count, item is None) for tick, count, item in events] == [
+        (200_000, 7, False), (200_000 + frame, 8, True), (200_000 + frame + 1, 40, False),
+        (200_000 + 2 * frame + 1, 41, False)]
+    assert not drops
+
+
+@test
+def following_count_beats_restart():
+    frame = release.FRAME_TICKS
+    stamps = [(7, 200_000), (40, 200_000 + 1_000), (8, 200_000 + frame + 16_384)]
+    events, drops = timeline(stamps, arrive=[100_000, 110_000, 120_000], end=200_000 + frame + 16_384)
+    assert [(count, item is None) for _, count, item in events] == [(7, False), (8, False)]
+    assert [(tick, counter) for tick, counter, _ in drops] == [(201_000, "FRAMES_STALE")]
+
+
 # ============================================================================
 # Interleaver and output frames
 # ============================================================================
