@@ -25,6 +25,9 @@ MS = 16_384
 FRAME = release.FRAME_TICKS
 HORIZON = release.HORIZON_TICKS
 
+# Encoder time bound, 20,000 core_clk cycles, in ticks at the real ref_clk period
+CODING_TICKS = -(-20_000 * TICKS_PER_SECOND // 86_016_000)
+
 # Expected counters in meta words 16 to 27, then lost codewords in word 28
 COUNTERS = ("RX_UNKNOWN", "RX_HEADER_ERROR", "RX_FRAME_ERROR", "RS_UNCORRECTABLE", "RS_INCOMPLETE",
             "AF_ERROR", "ETI_ERROR", "FRAME_LATE", "FRAME_FAR", "FRAME_DUPLICATE", "FRAMES_STALE",
@@ -60,6 +63,7 @@ class Case:
         self.margin = margin
         self.first_count = first_count
         self.pseq = pseq
+        self.coding = CODING_TICKS * speedup
         self.af_sequence = 0
         self.lines = []
         self.packets = []
@@ -70,6 +74,7 @@ class Case:
         self.sends = {}
         self.delay_changes = []
         self.change_frame = None
+        self.output_counts = None
         self.specific = [0, 0]
 
     def send_tick(self, number):
@@ -225,7 +230,7 @@ class Case:
 
         released = sum(1 for event in events if event[2] is not None)
         muted = len(events) - released
-        expected = [(self.first_count + n) % coding.COUNT_MODULUS for n in range(frames)]
+        expected = self.output_counts or [(self.first_count + n) % coding.COUNT_MODULUS for n in range(frames)]
         assert [event[1] for event in events] == expected, "%s output counts %s" % (
             self.name, [event[1] for event in events])
         assert {n for n in range(frames) if events[n][2] is None} == self.muted, "%s muted frames" % self.name
@@ -269,9 +274,14 @@ class Case:
     def check_slots(self, arrivals, events, drops):
         """A slot is freed when the encoder has read its frame, some time after the release,
         and taken when the decoded packet starts, some time after its store closes. Where
-        the slots run out, every admission keeps the margin from the releases around it."""
-        freed = {id(event[2]): event[0] for event in events if event[2] is not None}
+        the slots run out, every admission keeps the margin from the releases around it.
+        The one exception is the frame released last before the packet, whose slot the
+        encoder may still read for one coding time. The packet then waits for that slot,
+        so its own release time must lie the margin plus one coding time ahead."""
+        released = {id(event[2]): event[0] for event in events if event[2] is not None}
+        freed = dict(released)
         freed.update({id(arrival): tick for tick, counter, arrival in drops if counter == "FRAMES_STALE"})
+        delay_at = self.delay_function()
         order = sorted(arrivals, key=lambda arrival: arrival.tick)
         no_slot = {id(arrival) for _, counter, arrival in drops if counter == "FRAME_NO_SLOT"}
         for index, arrival in enumerate(order):
@@ -282,7 +292,15 @@ class Case:
                 assert all(freed[id(other)] >= arrival.tick + self.margin for other in held), \
                     "frame %d finds no slot too close to a release" % arrival.count
             elif id(arrival) in freed:
-                assert len(held) < release.SLOTS, "frame %d admitted too close to a release" % arrival.count
+                before = [released[id(other)] for other in held
+                          if id(other) in released and released[id(other)] <= arrival.tick]
+                reading = int(bool(before) and arrival.tick - max(before) <= self.coding)
+                assert len(held) - reading < release.SLOTS, "frame %d admitted too close to a release" % \
+                    arrival.count
+                if len(held) >= release.SLOTS:
+                    release_time = arrival.stamp + delay_at(arrival.tick)
+                    assert release_time - arrival.tick >= self.margin + self.coding, \
+                        "frame %d waits for a slot too close to its release" % arrival.count
 
     def delay_function(self):
         def delay_at(tick):
@@ -600,11 +618,54 @@ def move():
     return case
 
 
+def jump():
+    # The source restarts its frame count twice. Frames 0 and 1 carry counts
+    # 1200 and 1201, and counts 3100 and 3101 follow at once, the first due one
+    # spacing after the release of 1201, well before its muting deadline.
+    # Counts 40 and 41 come last, the first due exactly 24 ms after the
+    # release of 3101. Each restart has its own Pseq run. The clocks and
+    # spacing are those of the mute case, with a shorter lead.
+    case = Case("jump", 18, time_set=7000, net_delay=MS, first_send=MS // 8, spacing=5 * MS // 4, speedup=16,
+                lead=2 * MS, margin=MS // 2, first_count=1200, pseq=40000)
+    counts = (1200, 1201, 3100, 3101, 40, 41)
+    restarts = {2: 9000, 4: 100}
+    case.waits = {4: FRAME - case.spacing}
+    case.output_counts = list(counts)
+    layout = ((0, "A", 3, 96), (24, "B", 2, 96), (100, "A", 1, 48))
+    for number, count in enumerate(counts):
+        case.pseq = restarts.get(number, case.pseq)
+        streams = [stream(index + 1, sad, eep(option, level), length, case.random)
+                   for index, (sad, option, level, length) in enumerate(layout)]
+        af = case.af(case.frame(number, streams, count=count))
+        case.pft(number, af, rsk=207, fcount=10)
+    case.build(len(counts))
+    return case
+
+
+def spread():
+    # NET_DELAY is eight spacings of 0.5 ms, and each bare AF packet is sent
+    # 1,024 ticks after its timestamp, which is the release time of the frame
+    # eight counts earlier. Every frame from frame 8 on therefore finds seven
+    # slots full and the eighth still read by the encoder, and must wait for
+    # it. ref_clk runs 8 times fast, so a spacing takes 66 us and the packet
+    # reaches the TAG decoder about 12 us after that release.
+    case = Case("spread", 19, time_set=8000, net_delay=8 * (MS // 2), first_send=MS // 2, spacing=MS // 2,
+                speedup=8, lead=8 * (MS // 2) - 1024, margin=MS // 4, first_count=1500, pseq=0)
+    frames = 20
+    layout = ((0, "A", 3, 96), (24, "B", 2, 96), (100, "A", 1, 48))
+    for number in range(frames):
+        streams = [stream(index + 1, sad, eep(option, level), length, case.random)
+                   for index, (sad, option, level, length) in enumerate(layout)]
+        case.raw(number, case.af(case.frame(number, streams)))
+    case.build(frames)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     print("%-10s %6s %7s %9s %8s %8s %6s" % ("case", "frames", "packets", "codewords", "most",
                                             "released", "muted"))
-    for builder in (workload, reconfig, mute, errors, fragments, move):
+    for builder in (workload, reconfig, mute, errors, fragments, move, jump, spread):
         case = builder()
         s = case.summary
         print("%-10s %6d %7d %9d %8d %8d %6d" % (case.name, s["frames"], s["packets"], s["codewords"],
