@@ -57,11 +57,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reconfig +next=move",
-      "+test=mute",
+      "+test=mute +next=jump",
       "+test=errors",
       "+test=fragments",
       "+test=config",
-      "+test=stall",
+      "+test=stall +next=spread",
       "+test=reset_core",
       "+test=reset_net",
       "+test=reset_ref",

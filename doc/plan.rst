@@ -672,16 +672,21 @@ ref_clk.
                               sub-channel that ends at CU 863, and a frame with no
                               stream that waits on the interleaver's busy, every CIF
                               checked
-   test=mute                  A missing frame is muted and 16 CIFs after it checked, then
-                              NET_DELAY is raised by 1 ms with frames queued
+   test=mute +next=jump       A missing frame is muted and 16 CIFs after it checked, then
+                              NET_DELAY is raised by 1 ms with frames queued. Then case
+                              jump: the frame count restarts one spacing after a release
+                              and again exactly at a muting deadline, every CIF checked
    test=errors                Header CRC, AF CRC, 49 erasures, late and far frames, a
                               duplicated packet, unknown packets, streams not coded
    test=fragments             FEC off with a short last fragment, RSk below 207, a
                               damaged duplicate, the final fragment first, Addr fields,
                               a bare AF packet
    test=config                Every register, bad requests, counter clears, reply order
-   test=stall                 Local time invalid and then set behind data, and a
-                              cif_ready stall longer than a frame
+   test=stall +next=spread    Local time invalid and then set behind data, and a
+                              cif_ready stall longer than a frame. Then case spread:
+                              NET_DELAY of eight frame spacings, so that every frame
+                              from the ninth on arrives while the encoder reads the
+                              slot of the frame eight counts earlier
    test=reset_core            Core reset alone in mid-traffic, at 1 us
    test=reset_net             Net reset alone mid-fragment and mid-reply, at 1 us
    test=reset_ref             Ref reset alone, at 1 us

@@ -1035,11 +1035,12 @@ module vigor_mfe_tb;
     return last;
   endfunction
 
+  // A case without muted frames has every word out within a frame period of its last release
   function automatic longint drain_ticks();
     longint delay;
     delay = longint'(meta[3]);
     if (case_name == "mute" && meta[15] != 32'hFFFF_FFFF && longint'(meta[15]) > delay) delay = longint'(meta[15]);
-    return frame_send_tick(int'(meta[4])) + delay + 3 * MUTE_TICKS;
+    return frame_send_tick(int'(meta[4])) + delay + ((meta[10] == 0) ? 1 : 3) * MUTE_TICKS;
   endfunction
 
   // Frames admitted so far, from two equal SLOT_STATE reads around FRAMES_RELEASED
@@ -1143,6 +1144,7 @@ module vigor_mfe_tb;
     cif_frames_begun = 0;
     cif_end_stall    = -1;
     cif_stall_left   = 0;
+    send_shift       = 0;
     load_case(name);
     if (name == "workload" && meta[11] != 1) fail("the workload must run ref_clk at its real period");
     watchdog_ns = $time + drain_ticks() * ref_period_ps / 1000 + 5_000_000;
@@ -1907,7 +1909,7 @@ module vigor_mfe_tb;
     $display("%s seed %0d core_clk %0d ps", test_name, seed, core_period_ps);
 
     case (test_name)
-      "workload", "reconfig", "mute", "errors", "fragments", "move": run_case(test_name);
+      "workload", "reconfig", "mute", "errors", "fragments", "move", "jump", "spread": run_case(test_name);
       "config":      run_config();
       "reset_core":  run_reset(3'b001);
       "reset_net":   run_reset(3'b010);
@@ -1920,10 +1922,13 @@ module vigor_mfe_tb;
     endcase
 
     // A second case in the same run, from a fresh reset, keeps the bench
-    // within its twelve runs
+    // within its twelve runs. Its messages carry its own name.
     case (next_name)
       "":                                                   ;
-      "workload", "reconfig", "mute", "errors", "fragments", "move": run_case(next_name);
+      "workload", "reconfig", "mute", "errors", "fragments", "move", "jump", "spread": begin
+        test_name = next_name;
+        run_case(next_name);
+      end
       default:       fail({"unknown next case ", next_name});
     endcase
     finish_run();
