@@ -681,7 +681,8 @@ ref_clk.
    test=fragments             FEC off with a short last fragment, RSk below 207, a
                               damaged duplicate, the final fragment first, Addr fields,
                               a bare AF packet
-   test=config                Every register, bad requests, counter clears, reply order
+   test=config                Every register, bad requests, counter clears, reply order,
+                              and a pps edge 0.3 to 2.5 us after TIME_SET in 50 ns steps
    test=stall +next=spread    Local time invalid and then set behind data, and a
                               cif_ready stall longer than a frame. Then case spread:
                               NET_DELAY of eight frame spacings, so that every frame

@@ -1281,6 +1281,99 @@ module vigor_mfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // TIME_SET against a pps edge shortly after the request
+  // --------------------------------------------------------------------------
+
+  realtime edi_last_time = 0;
+
+  always @(posedge net_clk) if (edi_tvalid && edi_tready && edi_tlast) edi_last_time = $realtime;
+
+  // Writes TIME_SET, then raises pps so that ref_clk samples it first at least delay_ns after the
+  // request's last byte. Gives that edge's delay and whether it loaded the seconds. An edge that
+  // leaves the set pending starts the next second as usual, and the set loads at the next pps.
+  task automatic time_set_edge(input logic [31:0] seconds, input int delay_ns, input bit time_valid,
+                               output real edge_ns, output bit applied);
+    logic [7:0]  tag;
+    logic [7:0]  status;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] loaded;
+    bit          got;
+    realtime     request_end;
+    realtime     low_ns;
+    string       outcome;
+
+    cfg_read(REG_TIME_SECONDS, previous);
+    cfg_send(OP_WRITE, REG_TIME_SET, seconds, tag);
+    request_end = edi_last_time;
+
+    // pps rises after a falling edge of ref_clk and is sampled at the next rising one
+    low_ns = (ref_period_ps - ref_period_ps / 2) / 1000.0;
+    do @(negedge ref_clk);
+    while ($realtime + low_ns < request_end + delay_ns);
+    edge_ns  = $realtime + low_ns - request_end;
+    pps      = 1'b1;
+    pps_mark = 1'b1;
+    repeat (8) @(negedge ref_clk);
+    pps = 1'b0;
+
+    cfg_wait(tag, status, value, got);
+    if (!got || status != 8'd0) fail($sformatf("TIME_SET write gave status %0d", status));
+    wait_ns(2500);
+    cfg_read(REG_TIME_STATUS, value);
+    cfg_read(REG_TIME_SECONDS, loaded);
+    applied = (value == 32'h1) && (loaded == seconds);
+    outcome = applied ? "loaded" : "pending";
+    note($sformatf("pps edge %0.0f ns after TIME_SET: TIME_STATUS %0d, %s", edge_ns, value, outcome));
+    if (applied) return;
+
+    if (value != {30'h0, 1'b1, time_valid}) begin
+      fail($sformatf("TIME_STATUS %0d after a pps edge %0.0f ns after TIME_SET, expected %0d", value, edge_ns,
+                     {1'b1, time_valid}));
+    end
+    if (time_valid && loaded != previous + 32'd1) begin
+      fail($sformatf("TIME_SECONDS %08h after a pps edge that left TIME_SET pending, was %08h", loaded, previous));
+    end
+    raise_pps();
+    wait_ns(2500);
+    cfg_check(REG_TIME_STATUS, 32'h1, "TIME_STATUS at the pps after a pending TIME_SET");
+    cfg_check(REG_TIME_SECONDS, seconds, "TIME_SECONDS at the pps after a pending TIME_SET");
+  endtask
+
+  // pps edges from 0.3 to 2.5 us after TIME_SET in 50 ns steps with local time valid, and
+  // four under 1 us with local time invalid after a ref reset. No edge under 1 us may load the
+  // seconds. The earliest edge that loads them is reported.
+  task automatic time_set_sweep();
+    real   edge_ns;
+    bit    applied;
+    real   first_loaded;
+    real   last_pending;
+    string early;
+
+    first_loaded = -1.0;
+    last_pending = -1.0;
+    early        = "";
+    for (int delay = 300; delay <= 2500; delay += 50) begin
+      time_set_edge(32'h0005_0000 + delay, delay, 1'b1, edge_ns, applied);
+      if (applied && edge_ns < 1000.0) early = {early, $sformatf(" %0.0f", edge_ns)};
+      if (applied && (first_loaded < 0.0 || edge_ns < first_loaded)) first_loaded = edge_ns;
+      if (!applied && edge_ns > last_pending) last_pending = edge_ns;
+    end
+    note($sformatf("TIME_SET sweep: earliest pps edge that loaded it %0.0f ns, latest that left it pending %0.0f ns",
+                   first_loaded, last_pending));
+    if (first_loaded < 0.0) fail("no pps edge up to 2.5 us after TIME_SET loaded it");
+
+    for (int delay = 300; delay < 1000; delay += 200) begin
+      pulse_reset(3'b100, 1000);
+      wait_ns(2000);
+      cfg_check(REG_TIME_STATUS, 32'h0, "TIME_STATUS after a ref reset");
+      time_set_edge(32'h0006_0000 + delay, delay, 1'b0, edge_ns, applied);
+      if (applied) early = {early, $sformatf(" %0.0f (time invalid)", edge_ns)};
+    end
+    if (early != "") fail({"pps edges under 1 us after TIME_SET loaded it, at (ns):", early});
+  endtask
+
+  // --------------------------------------------------------------------------
   // Configuration run
   // --------------------------------------------------------------------------
 
@@ -1507,6 +1600,8 @@ module vigor_mfe_tb;
       end
       cfg_check(REG_RX_NO_ROOM, 32'(cut), "RX_NO_ROOM after the config FIFO fills");
     end
+
+    time_set_sweep();
 
     wait_ns(2000);
     if (expect_tag.size() != 0) fail($sformatf("%0d replies outstanding at the end", expect_tag.size()));
