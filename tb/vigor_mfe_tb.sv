@@ -1343,26 +1343,29 @@ module vigor_mfe_tb;
 
   // pps edges from 0.3 to 2.5 us after TIME_SET in 50 ns steps with local time valid, and
   // four under 1 us with local time invalid after a ref reset. No edge under 1 us may load the
-  // seconds. The earliest edge that loads them is reported.
+  // seconds, and every edge from 2 us on must. The earliest edge that loads them is reported.
   task automatic time_set_sweep();
     real   edge_ns;
     bit    applied;
     real   first_loaded;
     real   last_pending;
     string early;
+    string late;
 
     first_loaded = -1.0;
     last_pending = -1.0;
     early        = "";
+    late         = "";
     for (int delay = 300; delay <= 2500; delay += 50) begin
       time_set_edge(32'h0005_0000 + delay, delay, 1'b1, edge_ns, applied);
       if (applied && edge_ns < 1000.0) early = {early, $sformatf(" %0.0f", edge_ns)};
       if (applied && (first_loaded < 0.0 || edge_ns < first_loaded)) first_loaded = edge_ns;
       if (!applied && edge_ns > last_pending) last_pending = edge_ns;
+      if (!applied && edge_ns >= 2000.0) late = {late, $sformatf(" %0.0f", edge_ns)};
     end
     note($sformatf("TIME_SET sweep: earliest pps edge that loaded it %0.0f ns, latest that left it pending %0.0f ns",
                    first_loaded, last_pending));
-    if (first_loaded < 0.0) fail("no pps edge up to 2.5 us after TIME_SET loaded it");
+    if (late != "") fail({"pps edges 2 us or more after TIME_SET left it pending, at (ns):", late});
 
     for (int delay = 300; delay < 1000; delay += 200) begin
       pulse_reset(3'b100, 1000);
