@@ -848,6 +848,11 @@ module vigor_mfe_tb;
   logic [39:0] cif_held;
   int     cif_ready_mode   = 0;
   int     ret_ready_mode   = 0;
+  longint frame_cycles_max = 0;
+
+  function automatic longint max_of(input longint a, input longint b);
+    return (a > b) ? a : b;
+  endfunction
 
   function automatic logic [39:0] cif_word();
     return {cif_phase, cif_first, cif_last, cif_fic, 3'b000, cif_data};
@@ -863,6 +868,10 @@ module vigor_mfe_tb;
       end
       if (cif_valid && cif_ready && monitors_on) begin
         if (cif_first) cif_frames_begun++;
+        if (cif_last) begin
+          frame_cycles_max = max_of(frame_cycles_max, (local_ticks() - workload_release_tick(cif_index / FRAME_WORDS))
+                                                      * ref_period_ps / core_period_ps);
+        end
         if (cif_compare) begin
           if (cif_index >= cif_limit) begin
             fail($sformatf("CIF word %0d beyond the %0d expected (%010h)", cif_index, cif_limit, cif_word()));
@@ -1143,6 +1152,7 @@ module vigor_mfe_tb;
     cif_index        = 0;
     cif_mismatches   = 0;
     cif_frames_begun = 0;
+    frame_cycles_max = 0;
     cif_end_stall    = -1;
     cif_stall_left   = 0;
     send_shift       = 0;
@@ -1194,6 +1204,7 @@ module vigor_mfe_tb;
     end
     $display("FIGURE lanes %0d", id[3:0]);
     $display("FIGURE release_latency %0d", latency);
+    $display("FIGURE frame_cycles %0d", frame_cycles_max);
     if (latency == 0 || latency > 5) fail($sformatf("release latency %0d cycles, limit 5", latency));
   endtask
 
