@@ -203,8 +203,9 @@ follows, so that a final fragment that arrives first has a known place.
 
 The first non-final fragment of a packet sets its stride. A later non-final
 fragment with another Plen is dropped and counted in FS_DROPPED. A packet
-whose non-final region, (Fcount - 1) x s bytes, would overlap its final
-fragment is dropped and counted in FS_DROPPED.
+without FEC whose non-final region, (Fcount - 1) x s bytes, would overlap its
+final fragment is dropped and counted in FS_DROPPED. A protected packet that
+would overlap breaks the row rule below and is counted in RS_INCOMPLETE.
 
 A fragment is written only while its own map bit is clear, and its bit is set
 when it ends cleanly. A fragment that repeats a received one is ignored. A

@@ -227,6 +227,7 @@ read register is budgeted in the next table, with 5% OCV.
    Setup uncertainty                                            -0.349
    Macro clock to output, 9.15 ns with 5% derate                -9.61
    Wire to the read register and its setup                      -0.35
+   Clock latency of 2.2 ns with 5% derate on each side          -0.22
    Margin with equal clock latency                              1.10
    Margin with macro clocks 1.1 ns ahead of the registers       2.25
    ============================================================ ========
