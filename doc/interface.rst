@@ -562,8 +562,13 @@ reference model and the RTL follow them.
                                          deadline has passed when local time is equal
                                          to or later than it.
    CONTROL bit 0 low                     Holds muting as well as release.
-   Encoder time                          A frame is coded within 20,000 core_clk
-                                         cycles, well inside the 24 ms frame period.
+   Encoder time                          With cif_ready high, the last CIF word of a
+                                         frame leaves at most 31,000 core_clk cycles
+                                         after its release, well inside the 24 ms
+                                         frame period. The slowest frames, given in
+                                         the Vigor-MFE specification, section 6, have
+                                         64 sub-channels at EEP 4-A and 4-B about one
+                                         CU apart, moved since the frames before.
    Lost final fragment of a protected    L is the smallest c x (RSk + 48) above
    packet                                (Fcount - 1) x s. A wrong guess fails the AF
                                          CRC.

@@ -247,8 +247,11 @@ address, so neither step lies in the loop. The shift D is 11 bits in two's
 complement (-863 to 863), q is its upper 7 bits (-54 to 53) and r its lower
 4 bits.
 
-A frame period is 24 ms, 2,064,384 core_clk cycles, and the encoder codes a
-frame within 20,000 cycles. The interleaver works on a frame alongside the
+A frame period is 24 ms, 2,064,384 core_clk cycles. With cif_ready high, the
+last CIF word of a frame leaves at most 31,000 cycles after its release
+(derived below), 1.5% of the period. The slowest frames have 64
+sub-channels at EEP 4-A and 4-B about one CU apart, each placed elsewhere in
+the 15 frames before. The interleaver works on a frame alongside the
 encoder. Its engine issues one macro access a cycle, and a read returns
 three cycles after its issue. An exchange takes each class one cycle for its
 ring write, one for each run of the block, one more for a run that needs two
@@ -278,6 +281,24 @@ than the encoder's and the interleaver's cycles for its layouts, because a
 frame that overruns backs up the release slots. Frames of a few sub-channels
 take about 4,300 cycles, and the closest cases release frames 6,720 cycles
 apart.
+
+The encoder stalls while the interleaver takes no CIF word, so the coding
+time of a frame is the encoder's own time plus those cycles. With 64 streams
+the encoder spends 9,413 cycles on word 0 and the descriptors (147 each) and
+205 on its first search pass and the FIC. Each sub-channel then takes
+8 (L1 + L2) + 13 cycles, but at least the 67 of the search pass for the next
+one (67 for EEP 4-A of 4 CUs, 192n + 13 for EEP 4-B of 15n CUs), and each CU
+outside the sub-channels takes two cycles of zero words. The interleaver
+holds the CIF words for its 64-cycle table, at most 299 cycles of owner map
+and the 54 exchanges, with 4 cycles between blocks for the owner words and
+the last read. In each class, each of the 64 sub-channels and of the g gaps
+between them starts a run, and each of the 53 block boundaries at most one
+more. With two ring words for every run inside a sub-channel, the exchanges
+take at most 15 x (54 + 4 x 64 + 2 x 117 + g) cycles. The sum is largest,
+30,692 cycles, for 64 streams over 799 CUs with 65 gaps, and 30,409 over all
+864 CUs. The slowest frame simulated at the top level took 28,658 cycles. It
+has 51 sub-channels of 4 CUs at EEP 4-A and 13 of 45 or 60 CUs at EEP 4-B
+over 804 CUs, most of them one CU apart.
 
 Interleaving by sub-channel adds a shift and a limit for each class, a
 16-byte owner register, one shared 64-bit assembly register and the read

@@ -389,7 +389,9 @@ used entries never overlap, and each has a size above zero and ends at CU
 The codeword engine codes four data bits a cycle. Energy dispersal, the
 convolutional code and puncturing give up to 16 kept bits a cycle, which are
 packed into 32-bit words. The unit testbench measured the cycles from start
-to done in the next table.
+to done in the next table. The last row, the slowest set of 64 streams for
+the encoder alone (62 of 4 CUs and one of 16 CUs at 4-A, one of 600 CUs at
+4-B), was measured in the same way and is not among the testbench's frames.
 
 .. table:: Encoder cycles per frame
 
@@ -401,6 +403,7 @@ to done in the next table.
    Released, 2 streams of 855 and 8 CUs (4-B, 4-A), full rate   11,570
    Released, 64 streams of 4 CUs, 40% output stalls             15,940
    Muted, 64 entries in force                                   5,707
+   Released, 64 streams over 864 CUs (62 of 4 CUs), full rate   21,668
    ============================================================ ==========
 
 3.8 vigor_time_interleaver
