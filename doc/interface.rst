@@ -91,7 +91,9 @@ The effect of each reset alone is given in the next table.
                 synchronizer, the net side of u_edi_fifo, u_config_fifo and u_reply_fifo
                 are reset, so edi_tready is low until the net side sees the release.
                 A fragment in flight is lost. Local time keeps running, and the core
-                side reads it again within 1 us of the release.
+                side reads it again within 1 us of the release. A TIME_SET already
+                pending stays pending and applies at its pps, though TIME_SET reads 0.
+                One written less than 1 us before the reset may be lost.
    net_rst_n    Clears the EDI parser and the reply transmitter, and both sides of the
                 three FIFOs. The packet in flight on either stream is lost. A reply is
                 never cut: vigor_reply_tx starts a reply only once it holds all of it.
@@ -102,7 +104,8 @@ The effect of each reset alone is given in the next table.
    ============ ==============================================================================
 
 After any FIFO reset the writer drops the rest of an interrupted packet up to
-its end, and the reader discards words until a packet start.
+its end, and the reader discards words until a packet start. After a net
+reset the first byte taken starts a packet.
 
 3 EDI input
 ===========
@@ -233,7 +236,8 @@ FS_TIMEOUT.
 At close, a packet without FEC that misses a fragment is dropped and counted
 in RS_INCOMPLETE. A protected packet whose stream length L is not c x
 (RSk + 48) for a whole c of 1 to 32 is dropped and counted in RS_INCOMPLETE.
-Any other packet goes to the decoder.
+A protected packet with Fcount above 1 and no non-final fragment is dropped
+and counted in RS_INCOMPLETE. Any other packet goes to the decoder.
 
 3.5 Erasure decoding
 --------------------
@@ -294,7 +298,9 @@ stream data).
 
 The frame count is FCTH x 250 + FCT. Each "est<n>" item (n from 1 to 64 in
 the fourth byte) holds SCID (6 bits), SAD (10), TPL (6), two spare bits and
-the stream bytes.
+the stream bytes. An "est" item shorter than 3 bytes is an ETI error. Of two
+"deti" items the later one is used, and bytes after the deti fields are
+ignored.
 
 4.3 Admission
 -------------
@@ -437,7 +443,8 @@ frame at phase 0.
 ------------------------
 
 A request is a "CF" packet of exactly 9 bytes. A reply of 9 bytes is sent on
-the return stream for every request that ends without edi_tuser.
+the return stream for every request that ends without edi_tuser. A request
+cut for lack of room (RX_NO_ROOM) gets no reply.
 
 .. table:: Request and reply
 
@@ -471,20 +478,23 @@ and saturate at 4,294,967,295. A counter clears when written with any value.
    Addr    Name               Acc  Reset    Function
    ======= ================== ==== ======== ==============================================
    0x00    ID                 RO   6.3      Identification
-   0x01    CONTROL            RW   0x1      Bit 0 release enable
+   0x01    CONTROL            RW   0x1      Bit 0 release enable. Bits 31 to 1 are
+                                            ignored and read as zero.
    0x02    NET_DELAY          RW   0        Network delay in ticks, at most 3,145,728
    0x03    TIME_SET           RW   0        Seconds loaded into local time at next pps
    0x04    TIME_STATUS        RO   0        Bit 0 time valid, bit 1 set pending
    0x05    TIME_SECONDS       RO   0        Local time seconds, core side
    0x06    TIME_TICKS         RO   0        Local time ticks, core side
    0x07    RELEASE_LATENCY    RO   0        Cycles of the last release
-   0x08    NEXT_COUNT         RO   0        Bits 12:0 next frame count, bit 16 valid
+   0x08    NEXT_COUNT         RO   0        Bits 12:0 next frame count, bit 16 valid.
+                                            Bit 16 is set from the first release on.
    0x09    SLOT_STATE         RO   0        Two bits a slot (0 free, 1 filling, 2 full,
                                             3 reading), slot 0 in bits 1:0
    0x0A    DECODE_CYCLES      RC   0        Cycles spent correcting, 32 bits, clears on
                                             write
    0x0B    CODEWORDS          RC   0        Codewords corrected, 32 bits, clears on write
-   0x10    RX_PACKETS         RC   0        Packets taken in (any class but unknown)
+   0x10    RX_PACKETS         RC   0        Packets taken in (any class but unknown).
+                                            A read counts its own request.
    0x11    RX_UNKNOWN         RC   0        Unknown class
    0x12    RX_HEADER_ERROR    RC   0        PFT header CRC or field
    0x13    RX_NO_ROOM         RC   0        Packets cut for lack of FIFO room
@@ -538,7 +548,9 @@ address or resource.
                                          while a frame is coded.
    Counter clear and count event         The event in the same cycle is lost.
    Two release candidates due together   The one with the next frame count goes. The
-                                         other is dropped as stale once it is passed.
+                                         other, if its count follows the first's, is
+                                         either released right after it or dropped as
+                                         stale.
    ===================================== ===============================================
 
 8 Further rules
@@ -561,7 +573,9 @@ reference model and the RTL follow them.
                                          release, or the deadline of a muted frame. A
                                          deadline has passed when local time is equal
                                          to or later than it.
-   CONTROL bit 0 low                     Holds muting as well as release.
+   CONTROL bit 0 low                     Holds muting and release, not stale drops. A
+                                         frame or muted frame that fell due meanwhile
+                                         is coded as soon as bit 0 is set again.
    Encoder time                          With cif_ready high, the last CIF word of a
                                          frame leaves at most 31,000 core_clk cycles
                                          after its release, well inside the 24 ms
