@@ -36,6 +36,7 @@ NO_FRAME = 0xFFFF
 
 # Counters outside the meta words, written to count.mem by register address when not zero
 COUNT_REGISTERS = {"FRAME_NO_SLOT": 0x1D}
+NEXT_COUNT = 0x08
 
 
 def stream(scid, sad, tpl, length, generator):
@@ -230,6 +231,7 @@ class Case:
 
         released = sum(1 for event in events if event[2] is not None)
         muted = len(events) - released
+        self.next_count = (events[-1][1] + 1) % coding.COUNT_MODULUS
         expected = self.output_counts or [(self.first_count + n) % coding.COUNT_MODULUS for n in range(frames)]
         assert [event[1] for event in events] == expected, "%s output counts %s" % (
             self.name, [event[1] for event in events])
@@ -329,6 +331,8 @@ class Case:
         self.emit("meta", ["%08x" % word for word in meta])
         extra = ["%02x%08x" % (address, counters[name]) for name, address in COUNT_REGISTERS.items()
                  if counters.get(name, 0)]
+        # NEXT_COUNT after the last output frame, valid since a frame was released
+        extra.append("%02x%08x" % (NEXT_COUNT, 0x10000 | self.next_count))
         path = os.path.join(CASES, "%s.count.mem" % self.name)
         if extra:
             self.emit("count", extra)
