@@ -16,14 +16,19 @@ the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: signed off.** Run release7 is one whole `make signoff` from an
-empty build folder at commit c6e49a9, ECO stage included. The sign-off
-command gave SIGNOFF PASS: 28 checks passed and 6 were not applicable.
-Every own check passes on the same layout: core_clk insertion 2.558 ns
-and scan_clk insertion 2.644 ns against 2.7 ns, core_clk and scan_clk
-skew 0.558 ns against 0.6 ns, the skew schedule within 0.082 ns of its
-target. `signoff run --release` passed on run lift1's build folder, whose
-layout equals release7's byte for byte (see below).
+**Status: not signed off at this commit.** The RTL repairs of the release
+unit, the TAG decoder, local time and the CDC FIFO (section "Changes since
+release7") landed after release7, so release7's sign-off (SIGNOFF PASS and
+every own check, below) holds for the RTL at commit 6f53e65 and not for
+this one. Run release8 builds the repaired RTL on the frozen outline from
+an empty build folder at commit 3901fb3 (the RTL and flow of this commit).
+When this was written it had reached the ECO stage: setup +0.408 ns and
+fast hold +0.009 ns on the routed layout before the ECO (the flow's own
+extraction), and core_clk's latest register at 3.301 ns against the 2.7 ns
+insertion cap in the ECO's estimate, 0.4 ns later than release6's tree at
+the same stage. The own insertion check will therefore miss on release8,
+and the sign-off command has not yet judged it. Run cts5 (runs/cts5.rst)
+traces the late tree to the tree builder's delay buffers.
 
 ## Run release7
 
@@ -86,25 +91,45 @@ Weaknesses that remain, each with what limits it:
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
 
-## Since release7
+## Changes since release7
 
-Two changes to the flow and one measurement followed release7. Main at
-commit d404067 builds release7's layout: run repro10, `make gds` on a copy
-of release7's build folder, reran the ECO stage and everything after it and
-gave every DEF, netlist and SDC equal to release7's, the GDS but for its
-dates. The sign-off command was not run again on it.
-
-- The ECO stage gives a diode to each net that its route leaves over the
-  antenna ratio and routes those nets in a third session (commits cc48c31
-  to d404067, runs/ant1.rst). Rebuilt, route12's ECO had stopped on one
-  such net; with the change (run ant2) it took one diode, routed ten nets
-  again (the diode's net and nine that lost their wires beside the diode)
-  and ended with no router marker, antenna or open; on its final layout
-  the sign-off command passed antenna, routing, parasitics, electrical,
-  slack (setup +0.453 ns, hold +0.040 ns) and LVS. Release7's ECO has no
-  antenna net and takes none of this.
-- `make repair-margins` measures the global-route estimate against
-  extraction (run margins1, below).
+- The release unit follows a source that restarts with other frame
+  counts (commit 110cea6, interface section 5.1). While no buffered frame
+  has the next count, the earliest buffered frame is next, and it is
+  released if its release time is not later than the muting deadline; the
+  count order then restarts at its count. A lost frame is still muted in
+  its own period. Before, every frame of the new stream was dropped as
+  stale and muted frames were coded for good.
+- A packet that finds every release slot taken, one of them being read by
+  the encoder, waits for that slot instead of being counted in
+  FRAME_NO_SLOT (commit 62040c8, interface section 4.3). With 192 ms of
+  network delay, about one frame in nine was lost before.
+- Local time holds a TIME_SET for 17 ref_clk cycles after it is taken, so
+  no pps edge less than 1 us after the request applies it; the first edge
+  from 2 us after the request does (commit 3905cb0, interface section 7).
+  Before, an edge 0.28 us after the request could load the seconds.
+- The loads of the registers without reset that another domain reads
+  (FIFO storage, the time snapshot and the TIME_SET data) are made from
+  registers that clear synchronously and are stopped by a hold that the
+  reset raises asynchronously, so a reset assertion can stop such a load
+  but never pulse it (commits 3905cb0 and 3901fb3). The crossing waivers
+  give that reason.
+- Tests: the bench's case jump (after mute) and case spread (after stall),
+  a TIME_SET sweep in the config run, a NEXT_COUNT check at the end of
+  every case, and the workload's coding-time figure; unit bench cases for
+  the restart and the slot wait. Each new test fails on the RTL before the
+  repairs. The number of bench runs stays at twelve, the sign-off
+  command's limit.
+- Documents: three statements corrected and ten open cases closed in the
+  interface document and the specification (commits 602aeaf, cf79235 and
+  92ab95d), among them the coding-time bound of 31,000 core_clk cycles for
+  the slowest frames in place of 20,000.
+- The flow is release7's. Its ECO stage gives a diode to each net that its
+  route leaves over the antenna ratio and routes those nets in a third
+  session (commits cc48c31 to d404067, runs/ant1.rst), and `make
+  repair-margins` measures the global-route estimate against extraction
+  (run margins1, runs/margins1.rst). Both landed after release7 and changed
+  nothing in its layout (run repro10).
 
 The global-route repair margins of 60% on slew and capacitance were set
 from measurement (run margins1, runs/margins1.rst, `make repair-margins` on
@@ -190,8 +215,10 @@ from `make size-report`.
 
 ## Targets
 
-Each figure names its run. `signoff` is the sign-off command installed on the
-machine; only its SIGNOFF PASS counts as signed off. Own checks are the
+Each figure names its run. The figures are release7's, on the RTL before
+the repairs (commit 6f53e65), except where a row names another run.
+`signoff` is the sign-off command installed on the machine; only its
+SIGNOFF PASS counts as signed off. Own checks are the
 project's scripts for what the command does not measure, run by `make
 signoff` on the same layout.
 
@@ -217,6 +244,8 @@ signoff` on the same layout.
 | DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,864 s); density not run | release7 (signoff drc) | met |
 | Release latency | <= 5 core cycles | 4 cycles | release7 (signoff bench, goals) | met |
 | Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release7 (signoff goals) | met |
+| Frame coding time | no longer than before the repairs | 5,659 cycles, the workload's longest frame from release time to last CIF word, equal on the RTL before the repairs (6f53e65) | bench workload (FIGURE frame_cycles) at 948f084 | met |
+| TIME_SET timing | no pps edge under 1 us applies it | earliest edge that loads it 1,499 ns after the request, latest left pending 1,425 ns; every edge from 2 us loads it | bench config run at 029740b | met |
 | Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release7 (signoff goals) | met |
 | Starting utilization | 52% | 52.75% placed, 55.22% routed | release7 (own check-physical; the same placement as release-1.4 and release6) | met |
 | Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,249 standard cells in the final layout, fill left out | release7 (placed and final) | over the estimate |
@@ -235,8 +264,9 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 12 minutes on a clean clone with an empty HOME
-(commit babf9ef, 7 of 7 passed).
+placed database. It took 25 minutes on a clean clone with an empty HOME,
+beside a flow run on the same machine (commit 6c5207f, 7 of 7 passed; 11
+to 12 minutes on a quiet machine at babf9ef).
 
 Other targets, by stage of work:
 
