@@ -53,6 +53,8 @@ Area is the standard-cell area of the stage's database.
    edge1     c1b4f4b+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    lift1     c6e49a9   ECO, GDS   +0.550/+1.642  0/0             +0.058    n/a       0      1.62
    release7  c6e49a9   GDS, ECO   +0.550/+1.642  0/0             +0.058    0         0      1.62
+   cts5      948f084+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
+   release8  3901fb3   route, ECO +0.408/+1.545  0/0             +0.009    0         0      1.62
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -121,3 +123,10 @@ d404067 on route12's layout, rebuilt to its ECO repair at 497c9c8
 They have no row, since no final stage followed. repro10 is make gds at
 d404067 on a copy of release7's build folder, which reran the ECO stage and
 what follows it and gave release7's layout byte for byte; it has no row.
+cts5 is two trials of the tree stage on release8's placement with a step
+that takes out some of the tree builder's delay buffers, stopped after the
+tree report (runs/cts5.rst); the step was not taken in. release8 is make
+gds views from an empty build folder at 3901fb3, the repaired RTL
+(runs/release8.rst); it stopped in the ECO stage's antenna step on a clock
+trunk, and its figures are the ECO's own on the routed layout before the
+ECO, with the cell area of that layout.

@@ -20,15 +20,26 @@ west pins.
 unit, the TAG decoder, local time and the CDC FIFO (section "Changes since
 release7") landed after release7, so release7's sign-off (SIGNOFF PASS and
 every own check, below) holds for the RTL at commit 6f53e65 and not for
-this one. Run release8 builds the repaired RTL on the frozen outline from
-an empty build folder at commit 3901fb3 (the RTL and flow of this commit).
-When this was written it had reached the ECO stage: setup +0.408 ns and
-fast hold +0.009 ns on the routed layout before the ECO (the flow's own
-extraction), and core_clk's latest register at 3.301 ns against the 2.7 ns
-insertion cap in the ECO's estimate, 0.4 ns later than release6's tree at
-the same stage. The own insertion check will therefore miss on release8,
-and the sign-off command has not yet judged it. Run cts5 (runs/cts5.rst)
-traces the late tree to the tree builder's delay buffers.
+this one. Run release8, the repaired RTL on the frozen outline from an
+empty build folder at commit 3901fb3, stopped in the ECO stage: its antenna
+step took the wires off a core_clk trunk net beside a new diode, and the
+stage stops on that. No final layout of the repaired RTL exists, so the
+sign-off command has given no verdict on one. Its routed layout, before
+the ECO, misses the clock targets by the own check: core_clk insertion
+3.301 ns and scan_clk 3.379 ns against 2.7 ns, skew 0.865 ns against
+0.6 ns. The tree came about 0.4 ns later than release6's at the tree
+stage (runs/cts5.rst).
+
+## Run release8
+
+| Item | Value |
+|---|---|
+| Commit | 3901fb3 (the RTL repairs) in a fresh clone with an empty build folder; moved to 352d6d0 (tests, cases and records only) during the ECO stage |
+| Run | release8, `make gds views` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; stopped after 237.5 minutes; record runs/release8.rst |
+| Reached | detailed routing with no marker (32 antenna diodes); the ECO stage's repair (8 late leaves moved, 1,612 padding buffers on 1,128 early leaves) and route (2,936 nets); its antenna step stopped on clock trunk clknet_4_7_0_clknet_core_clk_root_regs |
+| Routed, before the ECO | setup +0.408 ns, hold +0.351 ns slow and +0.009 ns fast (the ECO's extraction); the sign-off command on this database (`-D stage=8_route`) passed antenna, parasitics, electrical, corners and slack |
+| Own check-clocks, before the ECO | core_clk 2.436 to 3.301 ns (insertion and skew 0.865 ns fail), scan_clk 2.514 to 3.379 ns (fail), net_clk 1.105 and ref_clk 1.389 ns pass, the macro schedule 0.562 ns early (fail); utilization 55.27% and hold buffers 4.34% pass |
+| Sign-off command on a final layout | not run, since none exists |
 
 ## Run release7
 
@@ -81,12 +92,11 @@ Weaknesses that remain, each with what limits it:
   with room lies within 200 um; in release7 every branch above its ceiling
   found one.
 - The ECO stage's antenna repair (a diode on each net that its route
-  leaves over the ratio, routed in a third session) has run on one layout
-  only, route12's rebuilt ECO with one antenna net (run ant2, below); the
-  sign-off command's antenna, routing, parasitics, electrical, slack and
-  LVS checks passed on it, and DRC was not run. A net with pins beside a
-  new diode loses its wires there without a message from the tool; the
-  stage routes such nets again and stops if one is a clock trunk.
+  leaves over the ratio, routed in a third session) passed on route12's
+  rebuilt ECO (run ant2) and stopped run release8: a net with pins beside
+  a new diode loses its wires there without a message from the tool, the
+  stage routes such nets again and stops if one is a clock trunk, and in
+  release8 one was.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
