@@ -79,6 +79,38 @@ net beside them. The stage stops when a net that loses its wires there is
 a clock trunk, whose wires it otherwise holds. This is the weakness that the README named after run ant2: that path had
 run on one layout only.
 
+Routed layout judged
+====================
+
+With no final layout, the sign-off command judged the routed database
+before the ECO (``signoff run signoff/vigor_mfe.toml -D stage=8_route
+--only slack,electrical,routing,antenna,parasitics,corners,clocks`` with
+its own --out), and the own clock check ran on it (``make check-clocks
+CLOCK_CHECK_STAGE=8_route``). These judge a layout that the flow would
+still change in its ECO stage, so they are not a sign-off::
+
+   PASS  antenna      1 of 1 items passed, 78 s
+   PASS  parasitics   3 of 3 items passed, 153 s
+   PASS  electrical   19 of 19 items passed, 154 s
+   PASS  corners      12 of 12 items passed, 154 s
+   PASS  slack        42 of 42 items passed, 155 s
+   PASS  clocks       16 of 16 items passed, 321 s
+   PASS  routing      6 of 6 items passed, 559 s
+   figures: wire_length_um=5.4127e+06 period_ns=11.625 setup_slack_ns=0.40764 hold_slack_ns=0.009223
+   SIGNOFF PARTIAL vigor_mfe (not signed off): 7 passed
+
+   FAIL func/core_clk/insertion            3.301 ns, limit 2.700 (10646 registers, mean 2.720)
+   FAIL func/core_clk/skew                 0.865 ns, limit 0.600 (2.436 to 3.301)
+   PASS func/net_clk/insertion             1.105 ns, limit 2.700 (1503 registers, mean 1.088)
+   PASS func/net_clk/skew                  0.174 ns, limit 0.600 (0.931 to 1.105)
+   PASS func/ref_clk/insertion             1.389 ns, limit 2.700 (163 registers, mean 1.182)
+   PASS func/ref_clk/skew                  0.224 ns, limit 0.600 (1.165 to 1.389)
+   FAIL func/schedule/macros               1.007 to 1.154 ns against 1.570 (offset -1.150 from 2.720), worst -0.562, tolerance 0.150
+   FAIL shift/scan_clk/insertion           3.379 ns, limit 2.700 (12312 registers, mean 2.804)
+   FAIL shift/scan_clk/skew                0.865 ns, limit 0.600 (2.514 to 3.379)
+   PASS utilization              55.27 %, limit 70.0 (cells 1620205 um2, macros 3969328 um2)
+   PASS hold_buffers             4.34 % of cell area, limit 10.00 (4309 cells, 70364 um2)
+
 Open
 ====
 

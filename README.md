@@ -37,7 +37,7 @@ stage (runs/cts5.rst).
 | Commit | 3901fb3 (the RTL repairs) in a fresh clone with an empty build folder; moved to 352d6d0 (tests, cases and records only) during the ECO stage |
 | Run | release8, `make gds views` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; stopped after 237.5 minutes; record runs/release8.rst |
 | Reached | detailed routing with no marker (32 antenna diodes); the ECO stage's repair (8 late leaves moved, 1,612 padding buffers on 1,128 early leaves) and route (2,936 nets); its antenna step stopped on clock trunk clknet_4_7_0_clknet_core_clk_root_regs |
-| Routed, before the ECO | setup +0.408 ns, hold +0.351 ns slow and +0.009 ns fast (the ECO's extraction); the sign-off command on this database (`-D stage=8_route`) passed antenna, parasitics, electrical, corners and slack |
+| Routed, before the ECO | setup +0.408 ns, hold +0.351 ns slow and +0.009 ns fast (the ECO's extraction); the sign-off command on this database (`-D stage=8_route`, SIGNOFF PARTIAL) passed antenna, parasitics, electrical, corners, slack (setup +0.408 ns, hold +0.009 ns), clocks and routing |
 | Own check-clocks, before the ECO | core_clk 2.436 to 3.301 ns (insertion and skew 0.865 ns fail), scan_clk 2.514 to 3.379 ns (fail), net_clk 1.105 and ref_clk 1.389 ns pass, the macro schedule 0.562 ns early (fail); utilization 55.27% and hold buffers 4.34% pass |
 | Sign-off command on a final layout | not run, since none exists |
 
