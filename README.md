@@ -129,7 +129,10 @@ Weaknesses that remain, each with what limits it:
   every case, and the workload's coding-time figure; unit bench cases for
   the restart and the slot wait. Each new test fails on the RTL before the
   repairs. The number of bench runs stays at twelve, the sign-off
-  command's limit.
+  command's limit. With LANES set to 8 in a copy of the RTL, the
+  workload, config, mute and jump, and stall and spread runs pass too
+  (codeword_cycles 2,048 against 3,000, release latency 4, frame_cycles
+  5,659).
 - Documents: three statements corrected and ten open cases closed in the
   interface document and the specification (commits 602aeaf, cf79235 and
   92ab95d), among them the coding-time bound of 31,000 core_clk cycles for
