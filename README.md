@@ -277,9 +277,9 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 25 minutes on a clean clone with an empty HOME,
-beside a flow run on the same machine (commit 6c5207f, 7 of 7 passed; 11
-to 12 minutes on a quiet machine at babf9ef).
+placed database. It took 17 minutes on a clean clone with an empty HOME
+(commit 35faaba, 7 of 7 passed), with a sign-off run sharing the machine
+for part of it.
 
 Other targets, by stage of work:
 
