@@ -301,7 +301,8 @@ between them starts a run, and each of the 53 block boundaries at most one
 more. With two ring words for every run inside a sub-channel, the exchanges
 take at most 15 x (54 + 4 x 64 + 2 x 117 + g) cycles. The sum is largest,
 30,692 cycles, for 64 streams over 799 CUs with 65 gaps, and 30,409 over all
-864 CUs. The slowest frame simulated at the top level took 28,658 cycles. It
+864 CUs. The slowest frame simulated at the top level took 28,658 cycles,
+in a case generated for that one run and not among the committed cases. It
 has 51 sub-channels of 4 CUs at EEP 4-A and 13 of 45 or 60 CUs at EEP 4-B
 over 804 CUs, most of them one CU apart.
 
