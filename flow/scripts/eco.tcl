@@ -883,19 +883,23 @@ if {$step eq "repair"} {
     global_route -end_incremental -congestion_report_file $out/reports/${stage}_antenna_congestion.rpt
     # Nets with pins beside a diode lose their wires in this step, without a
     # message (nine around one diode in run ant1): they are routed again
-    # with the diode nets. A clock trunk among them stops the stage.
+    # with the diode nets. A clock trunk among them (run release8) is routed
+    # again too, under its own rule; the final stage's reports and the
+    # clock check measure the tree after it.
     set unwired {}
+    set trunks {}
     foreach net $wired {
       if {[$net getWire] eq "NULL" && [$net getName] ni $diode_nets} {
         if {[$net getNonDefaultRule] ne "NULL"} {
-          error "the antenna repair's global route took the wires off clock trunk [$net getName]"
+          lappend trunks [$net getName]
         }
         lappend unwired [$net getName]
       }
     }
     write_new_cells $out/reports/${stage}_antenna_cells.txt $diodes
+    write_list $out/reports/${stage}_antenna_trunks.txt $trunks
     log_summary diodes [list antennas $antennas diodes [llength $diodes] nets [llength $diode_nets] \
-      unwired [llength $unwired]]
+      unwired [llength $unwired] trunks [llength $trunks]]
     lappend diode_nets {*}$unwired
   }
   if {$step eq "route"} {
