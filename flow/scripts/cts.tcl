@@ -62,6 +62,94 @@ dict for {clock name} $clock_roots {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates split among their registers
+# ----------------------------------------------------------------------------
+# The release buffer's slot-field gates each clock 69 registers spread over
+# up to 1.4 mm by 0.4 mm. Their subtrees needed three buffer levels on long
+# arms below a weak gate, and set the pace of core_clk's whole tree. A gate
+# whose registers spread wider than gate_split_span (width plus height) is
+# copied, and its registers are halved along the longer side until each
+# share fits, so that every copy sits among its own registers. A share of
+# fewer than twice cts_cluster_size registers is not halved again, so that
+# no copy clocks only a few outlying registers, which the far-register
+# buffers serve instead.
+set gate_split_span 800.0
+
+# Width and height of the box around a set of pins
+proc pin_box {iterms} {
+  set xs [lmap iterm $iterms {lindex [iterm_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_point $iterm] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_registers {iterms} {
+  global gate_split_span cts_cluster_size
+  lassign [pin_box $iterms] width height
+  if {[llength $iterms] < 2 * $cts_cluster_size || $width + $height <= [dbu $gate_split_span]} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_point $iterm] $axis]}]]
+  set half [expr {[llength $order] / 2}]
+  set lower [lmap entry [lrange $order 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $order $half end] {lindex $entry 0}]
+  return [concat [split_registers $lower] [split_registers $upper]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $gate_cell} {
+    lappend gates $inst
+  }
+}
+set split_gates 0
+set gate_copies 0
+foreach gate $gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set loads [input_iterms $gclk]
+  set registers_only [llength $loads]
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[is_tree_cell $master] || [$master isBlock]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} {
+    continue
+  }
+  set parts [split_registers $loads]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$index]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$gclk getName]_part$index]
+    $net setSigType [$gclk getSigType]
+    [$copy findITerm GCLK] connect $net
+    set share [lindex $parts $index]
+    foreach iterm $share {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[centre_of [lmap iterm $share {iterm_point $iterm}]]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  incr split_gates
+}
+puts "Clock gates split among their registers: $split_gates, into $gate_copies copies"
+
+# ----------------------------------------------------------------------------
 # Clock gates among their registers
 # ----------------------------------------------------------------------------
 # The placer leaves some gates nearer their enable logic than their
@@ -105,6 +193,29 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_span \
   -distance_between_buffers $cts_buffer_step -apply_ndr none -repair_clock_nets
 unset_case_analysis [get_ports test_mode]
+
+# The tree builder delays every faster branch to its own estimate of the
+# slowest, and overshoots it. Its delay buffers are taken out here, and the
+# early branches are padded later from the timer's latencies.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_*_core_clk [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $delay_buffers] {
+  set inst [$block findInst $name]
+  set inner [[output_iterm $inst] getNet]
+  set loads [input_iterms $inner]
+  set source [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $source
+  }
+  odb::dbNet_destroy $inner
+}
+puts "Tree builder delay buffers taken out: [llength $delay_buffers]"
 
 # The tree builder merges levels into nets of up to 16 loads, past
 # Liberty's fanout limit. Such a net is split among buffers of eight loads.
@@ -215,6 +326,193 @@ dict for {name depth} $level {
 }
 puts "Leaf buffers moved to a nearer driver of their level: $rehung"
 
+# ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+# In release 1.0 eight register clock pins broke the 150 ps slew limit at
+# the typical corner, 355 to 650 um from the leaf buffer that drove them
+# (the release buffer's slot fields). A register farther than
+# clock_sink_reach from its driver gets a buffer beside it, shared with the
+# other far registers of its net within clock_sink_group of it. The buffers
+# go in ahead of the padding below, which must time every leaf as built.
+set far_buffers 0
+set far_registers 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set far {}
+  foreach iterm [input_iterms $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[is_tree_cell $master] || [$master isBlock]} {
+      continue
+    }
+    if {[distance $driver $iterm] > [dbu $clock_sink_reach]} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    set first [lindex $far 0]
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      if {[distance $first $iterm] <= [dbu $clock_sink_group]} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
+    insert_ahead $group $far_sink_cell clockfar_$far_buffers $x $y
+    incr far_buffers
+    incr far_registers [llength $group]
+    set far $rest
+  }
+}
+puts "Far registers given a buffer of their own: $far_registers, on $far_buffers buffers"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Early branches
+# ----------------------------------------------------------------------------
+# Each core_clk branch whose registers all lie under the floor (the latest
+# register less pad_window) gets pad_cell buffers beside its driver, as many
+# as keep its own latest register under the ceiling (the latest less
+# pad_margin). The highest such net is padded first. Where a net's late
+# loads leave no room, its early registers get buffers of their own among
+# them. A round counts pad_step ns a buffer, more than a buffer adds, so
+# that no branch overshoots, and the rounds repeat on fresh estimates until
+# none is left.
+set pad_window 0.40
+set pad_margin 0.03
+set pad_step   0.12
+set pad_cell   sg13g2_buf_8
+
+# The net that feeds a tree net's driver, or empty at a root mux or where
+# the driver is no tree cell
+proc branch_parent {net} {
+  global gate_cell
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![is_tree_cell [$inst getMaster]] || [string match sg13g2_mux2_* $master]} {
+    return ""
+  }
+  set input [$inst findITerm [expr {$master eq $gate_cell ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [$input getNet]
+}
+
+# Earliest and latest register latency below each tree net, by net id
+proc branch_bounds {latencies} {
+  set bounds [dict create]
+  dict for {pin ns} $latencies {
+    set sta_pin [sta::find_pin $pin]
+    set inst [sta::sta_to_db_inst [$sta_pin instance]]
+    set net [[$inst findITerm [get_name [$sta_pin port]]] getNet]
+    while {$net ne "" && $net ne "NULL"} {
+      set id [$net getId]
+      if {[dict exists $bounds $id]} {
+        lassign [dict get $bounds $id] low high
+        dict set bounds $id [list [expr {min($low, $ns)}] [expr {max($high, $ns)}]]
+      } else {
+        dict set bounds $id [list $ns $ns]
+      }
+      set net [branch_parent $net]
+    }
+  }
+  return $bounds
+}
+
+# Buffers that bring a branch's earliest register up to the floor, as far
+# as its latest stays under the ceiling
+proc pad_count {branch_low branch_high floor ceiling} {
+  global pad_step
+  return [expr {min(int(ceil(($floor - $branch_low) / $pad_step)),
+                    int(floor(($ceiling - $branch_high) / $pad_step)))}]
+}
+
+set pads 0
+for {set round 0} {$round < $balance_steps} {incr round} {
+  estimate_parasitics -placement
+  set latencies [dict get [register_latencies slow] core_clk]
+  lassign [spread [dict values $latencies]] low mean high
+  set floor [expr {$high - $pad_window}]
+  set ceiling [expr {$high - $pad_margin}]
+  set bounds [branch_bounds $latencies]
+  set chosen {}
+  set covered [dict create]
+  foreach net [clock_nets] {
+    set id [$net getId]
+    if {![dict exists $bounds $id] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set parent [branch_parent $net]
+    if {$parent ne "" && [dict exists $covered [$parent getId]]} {
+      dict set covered $id 1
+      continue
+    }
+    lassign [dict get $bounds $id] branch_low branch_high
+    if {$branch_low >= $floor} {
+      continue
+    }
+    set count [pad_count $branch_low $branch_high $floor $ceiling]
+    if {$count > 0} {
+      lappend chosen [list [input_iterms $net] [[[$net getFirstOutput] getInst] getLocation] $count]
+      dict set covered $id 1
+      continue
+    }
+
+    # A net whose late loads leave no room pads its early registers alone
+    set early {}
+    set values {}
+    foreach iterm [input_iterms $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[is_tree_cell $master] || [$master isBlock]} {
+        continue
+      }
+      set pin [sta::get_full_name [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {[dict exists $latencies $pin] && [dict get $latencies $pin] < $floor} {
+        lappend early $iterm
+        lappend values [dict get $latencies $pin]
+      }
+    }
+    if {[llength $early]} {
+      set count [pad_count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $floor $ceiling]
+      if {$count > 0} {
+        lappend chosen [list $early [centre_of [lmap iterm $early {iterm_point $iterm}]] $count]
+      }
+    }
+  }
+  puts [format "core_clk %.3f to %.3f ns (mean %.3f), floor %.3f: %d branches to pad" \
+    $low $high $mean $floor [llength $chosen]]
+  if {![llength $chosen]} {
+    break
+  }
+  foreach entry $chosen {
+    lassign $entry loads place count
+    lassign $place x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_ahead $loads $pad_cell latencypad_$pads $x $y]
+      set loads [list [$buffer findITerm A]]
+      incr pads
+    }
+  }
+}
+puts "Early branches padded: $pads buffers"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Late leaves and ungated attachments
+# ----------------------------------------------------------------------------
 # A leaf whose registers trail their tree's mean by more than trim_limit is
 # moved to a buffer of its own chain that is earlier by about that excess,
 # stands within the arm limit and has room, or else one level up. In place-04 the west end of the
@@ -616,53 +914,6 @@ foreach clock {net_clk ref_clk} {
   balance scan_clk_${clock}_fine [list shift_gap $clock] [list delay_ahead [$mux findITerm A1] $fine_cell] \
     $fine_window $fine_step
 }
-global_connect
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Far registers
-# ----------------------------------------------------------------------------
-# In release 1.0 eight register clock pins broke the 150 ps slew limit at
-# the typical corner, 355 to 650 um from the leaf buffer that drove them
-# (the release buffer's slot fields). A register farther than
-# clock_sink_reach from its driver gets a buffer beside it, shared with the
-# other far registers of its net within clock_sink_group of it.
-set far_buffers 0
-set far_registers 0
-foreach net [clock_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set far {}
-  foreach iterm [input_iterms $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[is_tree_cell $master] || [$master isBlock]} {
-      continue
-    }
-    if {[distance $driver $iterm] > [dbu $clock_sink_reach]} {
-      lappend far $iterm
-    }
-  }
-  while {[llength $far]} {
-    set first [lindex $far 0]
-    set group {}
-    set rest {}
-    foreach iterm $far {
-      if {[distance $first $iterm] <= [dbu $clock_sink_group]} {
-        lappend group $iterm
-      } else {
-        lappend rest $iterm
-      }
-    }
-    lassign [centre_of [lmap iterm $group {iterm_point $iterm}]] x y
-    insert_ahead $group $far_sink_cell clockfar_$far_buffers $x $y
-    incr far_buffers
-    incr far_registers [llength $group]
-    set far $rest
-  }
-}
-puts "Far registers given a buffer of their own: $far_registers, on $far_buffers buffers"
 global_connect
 detailed_placement
 
