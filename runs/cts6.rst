@@ -67,8 +67,8 @@ The stage now has four steps that it did not have before, in this order:
 4. Early branches are padded from the timer's latencies. A core_clk branch
    whose registers all lie more than 0.40 ns under the latest register gets
    sg13g2_buf_8 buffers beside its driver, as many as keep its own latest
-   register 0.03 ns under the latest, counted at 0.12 ns a buffer so that
-   none overshoots. The highest such net is padded first. Where a net's late
+   register 0.03 ns under the latest, counted at 0.12 ns a buffer and
+   rounded down. The highest such net is padded first. Where a net's late
    loads leave no room, its early registers get buffers of their own among
    them. The rounds repeat on fresh estimates until none is left.
 
@@ -96,7 +96,9 @@ In cts6b the builder put in 45 delay buffers, which step 2 took out, and
 24 gates gave 40 copies (eight slot-field gates and 16 gates of the time
 interleaver). Far-register buffers went to 77 registers on 34 buffers. The
 padding took three rounds and 32 buffers, and core_clk ran from 1.614 to
-2.276 ns before it and from 1.906 to 2.300 ns after it. The late-leaf step then
+2.276 ns before it and from 1.906 to 2.300 ns after it. The latest
+register thus rose by 0.024 ns. Whether a padded branch passed its
+ceiling or the legalization moved a tree buffer was not traced. The late-leaf step then
 moved one leaf and took it back, and no ungated attachment moved (gated
 registers 2.125 ns, ungated 2.085 ns on average).
 

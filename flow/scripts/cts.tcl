@@ -382,9 +382,9 @@ detailed_placement
 # as keep its own latest register under the ceiling (the latest less
 # pad_margin). The highest such net is padded first. Where a net's late
 # loads leave no room, its early registers get buffers of their own among
-# them. A round counts pad_step ns a buffer, more than a buffer adds, so
-# that no branch overshoots, and the rounds repeat on fresh estimates until
-# none is left.
+# them. A round counts pad_step ns a buffer and rounds the count down
+# against the ceiling, and the rounds repeat on fresh estimates until none
+# is left.
 set pad_window 0.40
 set pad_margin 0.03
 set pad_step   0.12
