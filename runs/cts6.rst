@@ -11,8 +11,9 @@ Four runs of the tree stage started from run release8's placement (its
 build folder up to 5_place, copied). Trials cts6a and cts6b carried
 uncommitted steps in cts.tcl on the flow of commit cf5a0fa and ran in
 build folders of their own, at two or three threads. Run cts6 is make cts
-at commit ca1d877, which holds cts6b's steps, in the checkout's build
-folder at four threads. The unchanged stage of cf5a0fa ran once more to the end
+at commit ca1d877 of a side branch, which holds cts6b's steps and whose
+cts.tcl is that of commit 59a9f67 on main, in the checkout's build folder
+at four threads. The unchanged stage of cf5a0fa ran once more to the end
 (row release8 below) for its figures after repair, and gave release8's
 tree report number for number. Every run went to the end of the stage.
 Figures are the tree stage's own (placement parasitics, slow corner,
@@ -173,8 +174,10 @@ Open
 ====
 
 - The gate copies change the netlist by 40 clock gates, whose enable and
-  scan enable nets now reach every copy. The sign-off command has not
-  judged a layout with them.
+  scan enable nets now reach every copy. The sign-off command's equiv and
+  structure checks passed on cts6b's netlist (``-D stage=6_cts --only
+  equiv`` and ``--only structure``, each with its own --out); no other
+  check has judged a layout with them here.
 - Step 4's tree walks repeat two procedures of the ECO stage. They belong
   in clock_tree.tcl, but a change there restamps the placement stage, so
   they stay in cts.tcl until the next whole run.

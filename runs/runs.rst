@@ -55,7 +55,7 @@ Area is the standard-cell area of the stage's database.
    release7  c6e49a9   GDS, ECO   +0.550/+1.642  0/0             +0.058    0         0      1.62
    cts5      948f084+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    release8  3901fb3   route, ECO +0.408/+1.545  0/0             +0.009    0         0      1.62
-   cts6      ca1d877   clock tree +0.003/+0.298  0/0             +0.148    n/a       n/a    n/a
+   cts6      59a9f67   clock tree +0.003/+0.298  0/0             +0.148    n/a       n/a    n/a
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -131,7 +131,7 @@ gds views from an empty build folder at 3901fb3, the repaired RTL
 (runs/release8.rst); it stopped in the ECO stage's antenna step on a clock
 trunk, and its figures are the ECO's own on the routed layout before the
 ECO, with the cell area of that layout.
-cts6 is make cts at ca1d877 on a copy of release8's placement, after two
+cts6 is make cts at ca1d877 (the tree stage of 59a9f67) on a copy of release8's placement, after two
 trials (runs/cts6.rst). Its tree stage copies clock gates whose registers
 spread widely, takes out the tree builder's delay buffers and pads early
 branches from the timer's latencies. Its figures are the tree stage's
