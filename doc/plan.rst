@@ -558,8 +558,8 @@ the latest core_clk register only 38 ps under the insertion limit.
 
 Clock pins may see at most 150 ps of slew at the typical corner. In
 release 1.0 eight register clock pins of the release buffer's slot fields
-missed it, at 355 to 650 um from their leaf buffer. After the tree stage's
-own moves, a register more than 250 um from its clock driver gets an
+missed it, at 355 to 650 um from their leaf buffer. Once the tree is
+built, a register more than 250 um from its clock driver gets an
 sg13g2_buf_8 beside it, shared with the other far registers of the same
 net within 100 um. Release 1.1 left one pin 252 um out at 169 ps, while
 every other register clock pin read under 120 ps. A reach of 200 um
@@ -570,6 +570,28 @@ missed, was registered (section 6). In run eco4 the worst register clock pin rea
 on a leaf net that the ECO stage padded (release 1.4: 75.9 ps). Run
 release7, whose ECO stage padded no net, read 75.9 ps at
 u_config.counter[128].
+
+The tree builder balances core_clk's branches with delay buffers of its
+own, on its own estimate of the slowest branch. The slowest were the
+release buffer's slot-field gates, each clocking 69 registers spread over
+up to 1.4 mm by 0.4 mm, and the builder's estimate overshot them, so that
+the whole tree came about 0.6 ns late. The tree stage therefore works in
+four steps around the builder:
+
+- A clock gate whose registers spread over more than 800 um (width plus
+  height) is copied before the builder runs, and its registers are halved
+  along the longer side until each share fits or holds fewer than 16
+  registers. Each copy takes the gate's clock, enable and scan enable and
+  is placed in the middle of its share.
+- Every delay buffer of the builder's balance is taken out.
+- Far registers get their buffers, as above.
+- Early branches are padded from the timer's latencies with placement
+  parasitics. A branch whose registers all lie more than 0.40 ns under the
+  latest register gets sg13g2_buf_8 cells beside its driver, counted at
+  0.12 ns a cell and rounded down so that its own latest register stays
+  0.03 ns under the latest. Where a net's late loads leave no room, its
+  early registers get cells of their own. The rounds repeat on fresh
+  estimates until no branch is left.
 
 The tree builder hangs core_clk's ungated registers on one leaf of the
 clock gates' tree and builds their H-tree over the whole core from there,
