@@ -131,8 +131,12 @@ gds views from an empty build folder at 3901fb3, the repaired RTL
 (runs/release8.rst); it stopped in the ECO stage's antenna step on a clock
 trunk, and its figures are the ECO's own on the routed layout before the
 ECO, with the cell area of that layout.
-cts6 is make cts at ca1d877 (the tree stage of 59a9f67) on a copy of release8's placement, after two
-trials (runs/cts6.rst). Its tree stage copies clock gates whose registers
+cts6 is make cts at ca1d877 (the tree stage of 59a9f67) on a copy of
+release8's placement, after two trials (runs/cts6.rst). Its tree stage copies clock gates whose registers
 spread widely, takes out the tree builder's delay buffers and pads early
 branches from the timer's latencies. Its figures are the tree stage's
 after repair, with hold at the fast corner.
+eco5 is make gds views at cf5a0fa on a copy of release8's build folder,
+which reran the ECO stage with unwired clock trunks routed again; it
+stopped in the antenna step on nine router markers (runs/eco5.rst), so it
+has no row.
