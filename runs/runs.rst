@@ -56,6 +56,7 @@ Area is the standard-cell area of the stage's database.
    cts5      948f084+  clock tree n/a            n/a             n/a       n/a       n/a    n/a
    release8  3901fb3   route, ECO +0.408/+1.545  0/0             +0.009    0         0      1.62
    cts6      59a9f67   clock tree +0.003/+0.298  0/0             +0.148    n/a       n/a    n/a
+   release10 59a9f67   route, ECO +0.076/+1.673  0/0             +0.080    0         0      1.61
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -140,3 +141,7 @@ eco5 is make gds views at cf5a0fa on a copy of release8's build folder,
 which reran the ECO stage with unwired clock trunks routed again; it
 stopped in the antenna step on nine router markers (runs/eco5.rst), so it
 has no row.
+release10 is make signoff at 59a9f67 on a copy of release8's build folder
+up to placement, whose stamps equal that commit's (runs/release10.rst).
+Its figures are the ECO stage's own on the routed layout before the ECO,
+with the cell area of that layout, as for release8.

@@ -18,88 +18,28 @@ west pins.
 
 **Status: not signed off at this commit.** The RTL repairs of the release
 unit, the TAG decoder, local time and the CDC FIFO (section "Changes since
-release7") landed after release7, so release7's sign-off (SIGNOFF PASS and
-every own check, below) holds for the RTL at commit 6f53e65 and not for
-this one. Run release8, the repaired RTL on the frozen outline from an
-empty build folder at commit 3901fb3, stopped in the ECO stage: its antenna
-step took the wires off a core_clk trunk net beside a new diode, and the
-stage stops on that. No final layout of the repaired RTL exists, so the
-sign-off command has given no verdict on one. Its routed layout, before
-the ECO, misses the clock targets by the own check: core_clk insertion
-3.301 ns and scan_clk 3.379 ns against 2.7 ns, skew 0.865 ns against
-0.6 ns. The tree came about 0.4 ns later than release6's at the tree
-stage (runs/cts5.rst).
+release7") landed after release7, whose SIGNOFF PASS holds for the RTL at
+commit 6f53e65 only. Run release10 lays the repaired RTL out on the frozen
+outline with a new tree stage (commit 59a9f67). Its routed layout meets
+every clock target of the own check ahead of the ECO stage: core_clk 2.001
+to 2.508 ns, scan_clk 2.062 to 2.583 ns against the 2.7 ns cap and 0.6 ns
+of skew, and the macro group 0.078 ns late against 0.15 ns. When this
+commit was made the run was in the ECO stage's antenna step, so no final
+layout of the repaired RTL had been judged by the sign-off command or the
+own checks.
 
-## Run release8
+## Run release10
 
 | Item | Value |
 |---|---|
-| Commit | 3901fb3 (the RTL repairs) in a fresh clone with an empty build folder; moved to 352d6d0 (tests, cases and records only) during the ECO stage |
-| Run | release8, `make gds views` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; stopped after 237.5 minutes; record runs/release8.rst |
-| Reached | detailed routing with no marker (32 antenna diodes); the ECO stage's repair (8 late leaves moved, 1,612 padding buffers on 1,128 early leaves) and route (2,936 nets); its antenna step stopped on clock trunk clknet_4_7_0_clknet_core_clk_root_regs |
-| Routed, before the ECO | setup +0.408 ns, hold +0.351 ns slow and +0.009 ns fast (the ECO's extraction); the sign-off command on this database (`-D stage=8_route`, SIGNOFF PARTIAL) passed antenna, parasitics, electrical, corners, slack (setup +0.408 ns, hold +0.009 ns), clocks and routing |
-| Own check-clocks, before the ECO | core_clk 2.436 to 3.301 ns (insertion and skew 0.865 ns fail), scan_clk 2.514 to 3.379 ns (fail), net_clk 1.105 and ref_clk 1.389 ns pass, the macro schedule 0.562 ns early (fail); utilization 55.27% and hold buffers 4.34% pass |
-| Sign-off command on a final layout | not run, since none exists |
-
-## Run release7
-
-| Item | Value |
-|---|---|
-| Commit | c6e49a9, a fresh clone, for the whole run |
-| Run | release7, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, 204.2 minutes, record runs/release7.rst |
-| Layout | release6's up to detailed routing, byte for byte; the ECO stage then moved nine late core_clk branches to earlier trunk nets and rerouted 37 nets, with no router marker, open or antenna |
-| Verdict | SIGNOFF PASS |
-| Checks passed | 28: design, size, structure, bench, antenna, placement, equiv, grid, crossings, coverage, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc, gatesim, power, routing, ir, mutants, lvs, rtl, drc (main and extra rules, 4,864 s), goals |
-| Not applicable | lock, frozen, rebuilt, levels, faults, record (runs/signoff.csv written from this run) |
-| Own checks | check-clocks: core_clk insertion 2.558 ns and skew 0.558 ns, scan_clk insertion 2.644 ns and skew 0.558 ns, net_clk 1.124 and 0.190 ns, ref_clk 1.229 and 0.033 ns, skew schedule worst 0.082 ns early; check-physical (utilization 55.22%, hold buffers 4.33%, TopMetal2), check-views, check-scan and xcheck pass |
-| `signoff run --release` | SIGNOFF PASS, release bars met, on run lift1's build folder (the same layout) with its own --out; the command leaves the kit's extra DRC rules out of a release run of over 10,000 cells, and they passed in the plain run |
-
-Run lift1 ran the same commit's ECO stage and everything after it on a
-copy of release6's build folder first, and reached the same layout: every
-DEF, netlist and SDC from the ECO on equal to release7's, the GDS and the
-parasitics files but for their dates (runs/release7.rst).
-
-Changes since release6:
-
-- The ECO stage moves late core_clk branches to earlier trunk nets of the
-  same gating on the routed layout, ahead of its padding of early leaves
-  (commit c6e49a9, section 8 of the specification). In release7 it moved
-  one of the tree builder's delay buffers (960 registers below it) and
-  eight leaf buffers of the ungated registers' tree. core_clk went from
-  2.126-2.699 ns (release6) to 1.999-2.558 ns, and scan_clk, which enters
-  the core_clk mux 0.087 ns after core_clk, from 2.786 to 2.644 ns. The
-  padding found nothing to pad, and the worst register clock pin slew fell
-  from 130.6 to 75.9 ps at the typical corner.
-- Run edge1, a trial that was not taken in, put the scan_clk pin beside
-  core_clk with a lighter port buffer and macro root. scan_clk's lag
-  behind core_clk fell from 0.062 to 0.011 ns at the tree stage, but the
-  new pin places changed the placement and the tree builder's balance,
-  and the whole core_clk tree came 0.3 ns later (runs/edge1.rst).
-
-Weaknesses that remain, each with what limits it:
-
-- Setup holds for this layout, not for every layout of this flow. Run
-  route11, the same RTL with a 0.1 ns setup margin in repair, missed setup
-  by 0.366 ns on the path from u_tag_decoder.first to the release buffer's
-  write data, where one-strength NOR gates drove long wires at slews over
-  1 ns; the same path met setup in release-1.4, release6 and release7. A
-  change ahead of detailed routing gives a new layout, whose setup must be
-  read again.
-- The core_clk tree's late end depends on the tree builder's balance, which
-  any change ahead of the tree stage moves by tenths of a nanosecond (run
-  edge1). The ECO stage's moves of late branches bring it under the cap on
-  the routed layout only where an earlier trunk net of the same gating
-  with room lies within 200 um; in release7 every branch above its ceiling
-  found one.
-- The ECO stage's antenna repair (a diode on each net that its route
-  leaves over the ratio, routed in a third session) passed on route12's
-  rebuilt ECO (run ant2) and stopped run release8: a net with pins beside
-  a new diode loses its wires there without a message from the tool, the
-  stage routes such nets again and stops if one is a clock trunk, and in
-  release8 one was.
-- UEP profiles are not coded, since the profile table of ETSI EN 300 401
-  is not on this machine. Mutant survivor 15 is killed by a bench run of
-  223 s that the bench budget leaves out.
+| Commit | 59a9f67 (the tree stage below) in a fresh clone; the clone stayed there for the whole run. Later commits change records, documents and one comment in flow/scripts/cts.tcl (3f26e1d), no step of the flow |
+| Build folder | run release8's stages from synthesis to placement (made from an empty folder at 3901fb3), copied; their content stamps equal this commit's, so make began at the tree stage |
+| Run | release10, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; from the views on, its sign-off and own-check targets run side by side; record runs/release10.rst |
+| Layout | tree stage: 24 clock gates copied into 40 more, the tree builder's 45 delay buffers taken out, 32 padding buffers; global route with no overflow; detailed routing with no marker (23 diodes); ECO stage: 13 late branches moved to earlier nets and 4 buffers removed, no padding, 27 cells placed, 98 nets rerouted, two nets over the antenna ratio given three diodes in its antenna step |
+| Reached | the ECO stage's antenna step, at this commit |
+| Verdict | none yet: the sign-off command had not run on a final layout of this RTL |
+| Own checks | check-clocks on the routed layout ahead of the ECO (`CLOCK_CHECK_STAGE=8_route`): every figure passes, as in the status above; utilization 55.21%, hold buffers 4.21%, TopMetal2 unused |
+| `signoff run --release` | not run, since there is no verdict yet |
 
 ## Changes since release7
 
@@ -137,67 +77,84 @@ Weaknesses that remain, each with what limits it:
   interface document and the specification (commits 602aeaf, cf79235 and
   92ab95d), among them the coding-time bound of 31,000 core_clk cycles for
   the slowest frames in place of 20,000.
-- The flow is release7's. Its ECO stage gives a diode to each net that its
-  route leaves over the antenna ratio and routes those nets in a third
-  session (commits cc48c31 to d404067, runs/ant1.rst), and `make
-  repair-margins` measures the global-route estimate against extraction
-  (run margins1, runs/margins1.rst). Both landed after release7 and changed
-  nothing in its layout (run repro10).
+- The tree stage copies each clock gate whose registers spread over more
+  than 800 um (24 gates gave 40 copies, the release buffer's eight
+  slot-field gates among them), takes out the tree builder's delay buffers
+  and pads early branches from the timer's latencies (commit 59a9f67,
+  specification section 8, runs/cts6.rst). The builder had delayed every
+  branch to its own estimate of the slot-field branch and overshot it. On
+  the same placement the tree stage put core_clk at 2.362 to 3.002 ns in
+  release8 and at 1.977 to 2.370 ns in release10; on the routed layout,
+  ahead of the ECO stage, release8 read 2.436 to 3.301 ns and release10
+  2.001 to 2.508 ns.
+- The ECO stage routes again a clock trunk that its antenna step's global
+  route unwires, under the trunk rule, instead of stopping (commit
+  cf5a0fa). Run eco5, release8's ECO stage with that change, then stopped
+  on nine router markers beside the rerouted trunks (runs/eco5.rst).
+  Release10's antenna step met no trunk; its result is in runs/release10.rst.
+- The ECO stage's diode step and `make repair-margins` landed after
+  release7 and changed nothing in its layout (commits cc48c31 to d404067,
+  runs/ant1.rst, runs/margins1.rst, run repro10).
 
 The global-route repair margins of 60% on slew and capacitance were set
 from measurement (run margins1, runs/margins1.rst, `make repair-margins` on
 release7's build): at the 99th percentile extraction gave 1.863 times the
 global-route estimate of a net's load and 1.977 times its slew, and 60% is
 the margin that keeps such a net under the ECO stage's threshold of 80% of
-its limit. The setting stands, so no cell area is given back; the repair
-at 60% added 1,421 buffers, +0.5% of cell area at global route. The
-flow's extraction of the final layout and the sign-off command's parasitics
-are equal net for net at both corners.
+its limit. The repair at 60% added 1,421 buffers, +0.5% of cell area at
+global route.
 
-## Run release6
+Weaknesses that remain, each with what limits it:
 
-Run release6 was one whole `make signoff` from an empty build folder at
-commit 946411d (177.7 minutes, runs/release6.rst). It gave SIGNOFF PASS
-with 28 checks and eco4's layout byte for byte, and every own check passed
-but one: scan_clk insertion 2.786 ns against 2.7 ns, with core_clk at
-2.699 ns and scan_clk skew at 0.600 ns. Six attempts on that miss are
-recorded there and in runs/cts4.rst; the seventh (run edge1) and the
-eighth, the ECO stage's moves of late branches (release7), are above.
+- Setup holds for this layout, not for every layout of this flow. Run
+  route11 missed setup by 0.366 ns on the path from u_tag_decoder.first to
+  the release buffer's write data, where one-strength NOR gates drove long
+  wires; the same path met setup in every release since. A change ahead
+  of detailed routing gives a new layout, whose setup must be read again.
+- The tree stage balances on the placement estimate. Routing moved
+  release10's late end from 2.370 to 2.508 ns, 0.19 ns under the cap, and
+  release8's by 0.30 ns. The gate copies and the padding follow the
+  placement, so another placement gives another tree.
+- The ECO stage's antenna step routes its nets among held wires and has no
+  round that releases the held nets named in its markers, as the route
+  session has. Run eco5 stopped there, and release10's ECO stage needed
+  the step for two nets.
+- UEP profiles are not coded, since the profile table of ETSI EN 300 401
+  is not on this machine. Mutant survivor 15 is killed by a bench run of
+  223 s that the bench budget leaves out.
 
-## Release 1.4
+## Earlier runs
 
-| Item | Value |
-|---|---|
-| Commit | 141ea69 when the flow started; moved to 3a603a8 (the ECO's release of clock leaf nets) during detailed routing, before the ECO stage began; and to f6a178b before the sign-off command started (a check script, pending rows, run records and documents); main from 3a603a8 on builds this layout |
-| Run | release-1.4, `make signoff SIGNOFF_FLAGS=--record` from an empty build folder and an empty HOME, 192.4 minutes, record runs/release-1.4.rst |
-| Verdict | SIGNOFF PASS |
-| Checks passed | 28: design, size, structure, bench, antenna, placement, equiv, crossings, grid, coverage, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc, gatesim, routing, power, ir, mutants, lvs, rtl, drc (main and extra rules, 4,475 s), goals |
-| Not applicable | lock, frozen, rebuilt, levels, faults, record (runs/signoff.csv written from this run) |
-| Own checks | check-clocks: core_clk insertion 2.699 ns passes, scan_clk insertion 2.786 ns and core_clk/scan_clk skew 0.708 ns fail, skew schedule passes (worst 0.090 ns early); check-views, check-scan and xcheck pass |
-| `signoff run --release` | not run, since the own checks do not all pass |
+Run release8 (runs/release8.rst) was `make gds views` from an empty build
+folder at commit 3901fb3, the repaired RTL with release7's flow. It stopped
+in the ECO stage when the antenna step's global route took the wires off a
+core_clk trunk. Its routed layout missed the clock targets by the own
+check (core_clk 2.436 to 3.301 ns, scan_clk up to 3.379 ns, the macro
+schedule 0.562 ns early), and the sign-off command's partial run on it
+(`-D stage=8_route`) passed the seven checks it ran. Run eco5 reran its
+ECO stage with the trunk rerouted and stopped on nine markers. Trial cts5
+(runs/cts5.rst) took some of the tree builder's delay buffers out and
+gained 0.11 ns; it was not taken in, and its step stays in the tree as
+runs/cts5.patch, outside the build and CI, which applies to
+flow/scripts/cts.tcl at commit 948f084.
 
-Changes since release 1.1:
+Run release7 (commit c6e49a9, runs/release7.rst) was the last sign-off of
+the RTL before the repairs (commit 6f53e65): `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder, SIGNOFF PASS with 28
+checks, every own check passed (core_clk 1.999 to 2.558 ns, scan_clk up to
+2.644 ns), and `signoff run --release` passed on run lift1's equal build
+folder. Its ECO stage added the moves of late clock branches.
 
-- The TAG decoder compares the eight slots with the frame a cycle ahead of
-  its duplicate scan and registers the result (commits a279231 and 30eed63,
-  review findings 32 to 36). The 10.9 ns path from scan_slot to the
-  duplicate flag, whose slack moved between +0.345 and -0.281 ns from
-  layout to layout, is gone.
-- A register more than 200 um from its clock driver gets a buffer of its
-  own (250 um before). Clock slew now meets 150 ps on every register clock
-  pin.
-- The ECO stage is in the chain. It extracts the routed layout, repairs
-  hold, slew, capacitance and fanout with the sign-off capacitance factors,
-  and reroutes only the nets it touches and those in their way. In this
-  run it added 15 hold cells and 7 fanout buffers, resized one gate, and
-  rerouted 65 nets, which took fast hold from -0.031 to +0.039 ns (run
-  release-1.3 stopped at that miss; runs/release-1.3.rst, runs/eco3.rst).
-
-Earlier releases: release 1.1 (commit dc32c43, runs/release-1.1.rst) met
-setup by 0.345 ns but left one clock pin at 168.6 ps of slew; release 1.2
-(7b5f373) met slew and missed setup by 0.037 ns on the TAG decoder path;
-release 1.0 (309b4d1, runs/release-1.0.rst) stood at setup -0.988 ns, hold
--0.071 ns and 8 slow clock pins.
+Run release6 (commit 946411d, runs/release6.rst) gave SIGNOFF PASS with 28
+checks and missed one own figure, scan_clk insertion 2.786 ns against
+2.7 ns. Release 1.4 (commit 3a603a8, runs/release-1.4.rst) gave SIGNOFF
+PASS with 28 checks and missed scan_clk insertion (2.786 ns) and skew
+(0.708 ns); it registered the TAG decoder's duplicate search, brought the
+far-register reach to 200 um and put the ECO stage in the chain. Release
+1.1 (commit dc32c43) met setup by 0.345 ns but left one clock pin at
+168.6 ps of slew; release 1.2 (7b5f373) missed setup by 0.037 ns; release
+1.0 (309b4d1) stood at setup -0.988 ns, hold -0.071 ns and 8 slow clock
+pins.
 
 ## RTL freeze and outline
 
@@ -213,14 +170,16 @@ is the sign-off timing report of that path: 10.9 ns of logic from scan_slot
 to the duplicate flag, which met setup by 0.345 ns in release 1.1 and missed
 by 0.037 ns in release 1.2 and by 0.281 ns in run route10. The change added
 633 um2 of synthesized cell area, and the placed area of release-1.3 is
-2,255 um2 over release-1.1's (52.75% against 52.73%).
+2,255 um2 over release-1.1's (52.75% against 52.73%). The RTL repairs of
+commits 110cea6 to 3901fb3 changed no port and took the placement from
+66,676 to 66,910 cells (52.77%, runs release8 and release10).
 
 | Item | Value |
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.75% (release-1.4; release6 and release7 made the same placement) |
-| Placed cells | 66,676 (release-1.4, release6 and release7), 1,040 of them tie cells |
+| Placed utilization | 52.77% (release8's placement, which release10 reused) |
+| Placed cells | 66,910 (release8 and release10), 1,041 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
 and by stage is in the specification (section 7) and comes
@@ -229,7 +188,9 @@ from `make size-report`.
 ## Targets
 
 Each figure names its run. The figures are release7's, on the RTL before
-the repairs (commit 6f53e65), except where a row names another run.
+the repairs (commit 6f53e65), except where a row names another run; the
+clock rows are release10's, on the repaired RTL, from its routed layout
+ahead of the ECO stage.
 `signoff` is the sign-off command installed on the machine; only its
 SIGNOFF PASS counts as signed off. Own checks are the
 project's scripts for what the command does not measure, run by `make
@@ -245,10 +206,10 @@ signoff` on the same layout.
 | CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.222 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
 | 1PPS input delay | 30 ns | in the SDC | release7 (signoff sdc) | met |
 | Clock slew | Liberty's and 150 ps at the typical corner | 75.9 ps at worst over 12,302 register clock pins (u_config.counter[128]) | release7 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.558, net_clk 1.124, ref_clk 1.229, scan_clk 2.644 ns (slow corner with the sign-off factor) | own check-clocks on release7 | met |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.558, net_clk 0.190, ref_clk 0.033, scan_clk 0.558 ns (2.086 to 2.644) | own check-clocks on release7 | met |
-| Skew schedule groups | within 150 ps | macro group 1.030 to 1.145 ns against 1.112, 0.082 ns early at worst | own check-clocks on release7 | met |
-| Hold buffers | < 10% of cell area | 4.33% (4,282 cells, ECO and port delay cells included) | own check-clocks on release7 | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.508, net_clk 1.127, ref_clk 1.386, scan_clk 2.583 ns (slow corner with the sign-off factor) | own check-clocks on release10's routed layout ahead of the ECO stage; the final layout not yet measured | met before the ECO |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.507, net_clk 0.173, ref_clk 0.227, scan_clk 0.521 ns (2.062 to 2.583) | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
+| Skew schedule groups | within 150 ps | macro group 1.005 to 1.154 ns against 1.076, 0.078 ns late at worst | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
+| Hold buffers | < 10% of cell area | 4.21% (4,163 cells, port delay cells included; the ECO's 16 hold cells not yet counted) | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
 | Static IR drop | <= 3% a rail | 0.079% VDD, 0.088% VSS | release7 (signoff ir) | met |
 | TopMetal2 unused | no shape | 0 shapes | own check-physical on release7 | met |
 | Slew, capacitance, fanout | Liberty's | 0 misses | release7 (signoff electrical) | met |
@@ -277,9 +238,8 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 17 minutes on a clean clone with an empty HOME
-(commit 35faaba, 7 of 7 passed), with a sign-off run sharing the machine
-for part of it.
+placed database. It took 23 minutes on a clean clone with an empty HOME
+(commit 134f93f, 7 of 7 passed), with a flow run sharing the machine.
 
 Other targets, by stage of work:
 
