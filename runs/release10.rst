@@ -23,9 +23,10 @@ SCAN_NETLIST=build/flow/9_final.v`` and ``xcheck`` beside it, and
 ``check-views`` once both have ended. These are the targets that ``make
 signoff`` runs one after another.
 
-When this record was written the ECO stage was in its antenna step, so
-the final layout, the sign-off command and the own checks on the final
-layout had not ended. The sections below give what had been measured.
+The run stopped in the ECO stage's antenna step (``8_eco: 50 router markers
+on rerouted nets``), so no final layout, GDS or views exist, and the
+script that was to start the sign-off command and the own checks at the
+views stopped without starting them.
 
 Purpose
 =======
@@ -48,6 +49,7 @@ Stages
    route        4,440     6.6
    ECO repair   2,224     7.2
    ECO route    3,990     6.4
+   ECO antenna  4,054     6.5 (stopped)
    ============ ========= ============
 
 Until the ECO stage the run shared the machine with run eco5 and, during
@@ -104,13 +106,31 @@ The stage moved 13 late branches to earlier nets and took out 4 buffers
 98 nets through eight iterations (465 held markers, as before the stage)
 and left two nets over the antenna ratio (net16276 and net5146). The
 antenna step gave them three diodes, and its global route took the wires
-off 14 other nets, one clock leaf net among them and no trunk.
+off 14 other nets, one clock leaf net among them and no trunk. Its route
+of those 16 nets went through eight iterations (636 markers after the
+first, 515 from the fifth on) and ended with 50 markers on nets that the
+stage had routed, so the stage stopped::
+
+   after_diodes   rerouted=114 rewired=16 stray=0 markers=50 held_markers=465 antennas=0 opens=0 slew=0 cap=0 fanout=1 setup_slow=0.095 hold_slow=0.287 setup_fast=3.359 hold_fast=0.049
+   Error: eco.tcl, 952 8_eco: 50 router markers on rerouted nets
+
+Every one of the 50 is a Metal5 (41) or Metal4 (9) spacing marker on
+core_clk trunk and padding nets that the route session had routed without
+a marker (clknet_latencypad_4 in 12, clknet_3_2_0_clknet_core_clk_root in
+10, clknet_3_6_0_clknet_core_clk_root in 6); none names a net of the
+antenna step. Run eco5 met the same kind on clock nets (seven of its nine
+markers). The cause was not traced; the trunk rule's wide spacing, as
+the antenna step's new session reads it, is the first suspect. Antennas,
+opens, slew and capacitance were clean, and setup +0.095 ns and fast hold
++0.049 ns on the stage's extraction.
 
 Open
 ====
 
-- The ECO stage's antenna step, the final stage, the GDS, the views, the
-  sign-off command and the own checks on the final layout had not ended
-  when this record was written. Run eco5 stopped in the same step on
-  nine markers.
+- The ECO stage's antenna step: it must not report the route session's
+  clean trunk wires, or must release and reroute the nets in its markers.
+  Until then the stage stops whenever its route leaves a net over the
+  antenna ratio (eco5, release10).
+- No final layout, so the sign-off command and the own checks have not
+  judged the repaired RTL.
 

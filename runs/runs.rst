@@ -142,6 +142,7 @@ which reran the ECO stage with unwired clock trunks routed again; it
 stopped in the antenna step on nine router markers (runs/eco5.rst), so it
 has no row.
 release10 is make signoff at 59a9f67 on a copy of release8's build folder
-up to placement, whose stamps equal that commit's (runs/release10.rst).
+up to placement, whose stamps equal that commit's (runs/release10.rst); it
+stopped in the ECO stage's antenna step on 50 spacing markers.
 Its figures are the ECO stage's own on the routed layout before the ECO,
 with the cell area of that layout, as for release8.

@@ -23,10 +23,11 @@ commit 6f53e65 only. Run release10 lays the repaired RTL out on the frozen
 outline with a new tree stage (commit 59a9f67). Its routed layout meets
 every clock target of the own check ahead of the ECO stage: core_clk 2.001
 to 2.508 ns, scan_clk 2.062 to 2.583 ns against the 2.7 ns cap and 0.6 ns
-of skew, and the macro group 0.078 ns late against 0.15 ns. When this
-commit was made the run was in the ECO stage's antenna step, so no final
-layout of the repaired RTL had been judged by the sign-off command or the
-own checks.
+of skew, and the macro group 0.078 ns late against 0.15 ns. The run then
+stopped in the ECO stage's antenna step, on 50 spacing markers on clock
+trunk nets that its route session had left clean, so no final layout of
+the repaired RTL exists and neither the sign-off command nor the own
+checks have judged one.
 
 ## Run release10
 
@@ -36,10 +37,10 @@ own checks.
 | Build folder | run release8's stages from synthesis to placement (made from an empty folder at 3901fb3), copied; their content stamps equal this commit's, so make began at the tree stage |
 | Run | release10, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; from the views on, its sign-off and own-check targets run side by side; record runs/release10.rst |
 | Layout | tree stage: 24 clock gates copied into 40 more, the tree builder's 45 delay buffers taken out, 32 padding buffers; global route with no overflow; detailed routing with no marker (23 diodes); ECO stage: 13 late branches moved to earlier nets and 4 buffers removed, no padding, 27 cells placed, 98 nets rerouted, two nets over the antenna ratio given three diodes in its antenna step |
-| Reached | the ECO stage's antenna step, at this commit |
-| Verdict | none yet: the sign-off command had not run on a final layout of this RTL |
+| Reached | the ECO stage's antenna step, which stopped on 50 router markers (Metal4 and Metal5 spacing on core_clk trunk and padding nets) |
+| Verdict | none: no final layout |
 | Own checks | check-clocks on the routed layout ahead of the ECO (`CLOCK_CHECK_STAGE=8_route`): every figure passes, as in the status above; utilization 55.21%, hold buffers 4.21%, TopMetal2 unused |
-| `signoff run --release` | not run, since there is no verdict yet |
+| `signoff run --release` | not run |
 
 ## Changes since release7
 
@@ -91,7 +92,9 @@ own checks.
   route unwires, under the trunk rule, instead of stopping (commit
   cf5a0fa). Run eco5, release8's ECO stage with that change, then stopped
   on nine router markers beside the rerouted trunks (runs/eco5.rst).
-  Release10's antenna step met no trunk; its result is in runs/release10.rst.
+  Release10's antenna step unwired no trunk and stopped on 50 spacing
+  markers on clock nets that its route session had left clean
+  (runs/release10.rst).
 - The ECO stage's diode step and `make repair-margins` landed after
   release7 and changed nothing in its layout (commits cc48c31 to d404067,
   runs/ant1.rst, runs/margins1.rst, run repro10).
@@ -117,8 +120,10 @@ Weaknesses that remain, each with what limits it:
   placement, so another placement gives another tree.
 - The ECO stage's antenna step routes its nets among held wires and has no
   round that releases the held nets named in its markers, as the route
-  session has. Run eco5 stopped there, and release10's ECO stage needed
-  the step for two nets.
+  session has, and its new session reports spacing markers on clock wires
+  that the route session left clean. Runs eco5 and release10 stopped
+  there, so the stage stops whenever its route leaves a net over the
+  antenna ratio.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
