@@ -35,7 +35,7 @@ checks have judged one.
 |---|---|
 | Commit | 59a9f67 (the tree stage below) in a fresh clone; the clone stayed there for the whole run. Later commits change records, documents and one comment in flow/scripts/cts.tcl (3f26e1d), no step of the flow |
 | Build folder | run release8's stages from synthesis to placement (made from an empty folder at 3901fb3), copied; their content stamps equal this commit's, so make began at the tree stage |
-| Run | release10, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; from the views on, its sign-off and own-check targets run side by side; record runs/release10.rst |
+| Run | release10, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; it stopped in the ECO stage, ahead of the views and the sign-off targets; record runs/release10.rst |
 | Layout | tree stage: 24 clock gates copied into 40 more, the tree builder's 45 delay buffers taken out, 32 padding buffers; global route with no overflow; detailed routing with no marker (23 diodes); ECO stage: 13 late branches moved to earlier nets and 4 buffers removed, no padding, 27 cells placed, 98 nets rerouted, two nets over the antenna ratio given three diodes in its antenna step |
 | Reached | the ECO stage's antenna step, which stopped on 50 router markers (Metal4 and Metal5 spacing on core_clk trunk and padding nets) |
 | Verdict | none: no final layout |
