@@ -825,7 +825,16 @@ if {$step eq "repair"} {
       lappend stray $name
     }
   }
-  set own [eco_markers $markers $routed_set [name_set $changed]]
+  # The antenna step's session reads the route step's wires from disk and,
+  # like every new session, reports spacing inside single clock nets of the
+  # double-width rule (the note at take_guides). On nets that the route step
+  # moved under that rule these are not the antenna step's: run release10
+  # stopped on 50 of them, each naming one core_clk trunk net that the late
+  # branch lifting had given new loads and that the route step's own session
+  # had left without markers. The route step's result stands on its own
+  # session's markers, so the antenna step counts the markers that name a
+  # net it routes itself or an ECO cell.
+  set own [eco_markers $markers [name_set $to_route] [name_set $changed]]
   set antennas [check_antennas -report_file $out/reports/${stage}_antennas.txt]
   set routed_ok [design_is_routed -verbose]
   write_list $out/reports/${stage}_rerouted.txt $routed
