@@ -23,8 +23,9 @@ equals release7's byte for byte (every DEF, netlist and SDC, and the GDS
 but for its dates). A table or figure that names another run says so.
 Release7 is the layout of the RTL before the repairs of commits 110cea6 to
 3901fb3 (release restart, slot wait, TIME_SET hold, reset-assertion loads),
-which change no port. The repaired RTL has no final layout yet (run
-release8 stopped in its ECO stage), so its views and figures are not given
+which change no port. The repaired RTL's first final layout, run
+release11, is not signed off (one LVS short, and core_clk and scan_clk
+skew of 0.655 ns against 0.6 ns), so its views and figures are not given
 here.
 
 ``make views`` writes the views of the final layout into the folder

@@ -57,6 +57,7 @@ Area is the standard-cell area of the stage's database.
    release8  3901fb3   route, ECO +0.408/+1.545  0/0             +0.009    0         0      1.62
    cts6      59a9f67   clock tree +0.003/+0.298  0/0             +0.148    n/a       n/a    n/a
    release10 59a9f67   route, ECO +0.076/+1.673  0/0             +0.080    0         0      1.61
+   release11 cc0d0c8   GDS, ECO   +0.095 (all)   0               +0.049    0         0      1.61
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -146,3 +147,10 @@ up to placement, whose stamps equal that commit's (runs/release10.rst); it
 stopped in the ECO stage's antenna step on 50 spacing markers.
 Its figures are the ECO stage's own on the routed layout before the ECO,
 with the cell area of that layout, as for release8.
+release11 is release10's build folder with its ECO stage finished at
+cc0d0c8 (the antenna step run by hand from release10's checkpoint) and
+the whole sign-off after it (runs/release11.rst): SIGNOFF FAIL on one LVS
+short, and the own clock check misses 0.6 ns of skew (0.655 ns). Run
+repro11, make of the ECO stage from release10's routed layout at the same
+commit, gave the same final layout byte for byte, so it has no row of its
+own. Its slack is the sign-off command's.

@@ -9,9 +9,9 @@ sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
 flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
 two modes (func, shift), with full scan and clock gating.
 
-![Routed layout of run release7](runs/final.png)
+![Final layout of run release11](runs/final.png)
 
-The picture is the routed layout of run release7 without its fill cells:
+The picture is the final layout of run release11 without its fill cells:
 the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
@@ -19,28 +19,25 @@ west pins.
 **Status: not signed off at this commit.** The RTL repairs of the release
 unit, the TAG decoder, local time and the CDC FIFO (section "Changes since
 release7") landed after release7, whose SIGNOFF PASS holds for the RTL at
-commit 6f53e65 only. Run release10 lays the repaired RTL out on the frozen
-outline with a new tree stage (commit 59a9f67). Its routed layout meets
-every clock target of the own check ahead of the ECO stage: core_clk 2.001
-to 2.508 ns, scan_clk 2.062 to 2.583 ns against the 2.7 ns cap and 0.6 ns
-of skew, and the macro group 0.078 ns late against 0.15 ns. The run then
-stopped in the ECO stage's antenna step, on 50 spacing markers on clock
-trunk nets that its route session had left clean, so no final layout of
-the repaired RTL exists and neither the sign-off command nor the own
-checks have judged one.
+commit 6f53e65 only. Run release11 is the first final layout of the
+repaired RTL on the frozen outline: SIGNOFF FAIL, with 27 checks passed
+and one LVS short between two signal nets drawn by the route stage. The
+own clock check misses the 0.6 ns skew limit in both modes (core_clk and
+scan_clk 0.655 ns), because the ECO stage's moves of late clock branches
+widened a spread of 0.507 ns that met the limit on the routed layout.
+Every other own check passes.
 
-## Run release10
+## Run release11
 
 | Item | Value |
 |---|---|
-| Commit | 59a9f67 (the tree stage below) in a fresh clone; the clone stayed there for the whole run. Later commits change records, documents and one comment in flow/scripts/cts.tcl (3f26e1d), no step of the flow |
-| Build folder | run release8's stages from synthesis to placement (made from an empty folder at 3901fb3), copied; their content stamps equal this commit's, so make began at the tree stage |
-| Run | release10, `make signoff SIGNOFF_FLAGS=--record` with an empty HOME and only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set; it stopped in the ECO stage, ahead of the views and the sign-off targets; record runs/release10.rst |
-| Layout | tree stage: 24 clock gates copied into 40 more, the tree builder's 45 delay buffers taken out, 32 padding buffers; global route with no overflow; detailed routing with no marker (23 diodes); ECO stage: 13 late branches moved to earlier nets and 4 buffers removed, no padding, 27 cells placed, 98 nets rerouted, two nets over the antenna ratio given three diodes in its antenna step |
-| Reached | the ECO stage's antenna step, which stopped on 50 router markers (Metal4 and Metal5 spacing on core_clk trunk and padding nets) |
-| Verdict | none: no final layout |
-| Own checks | check-clocks on the routed layout ahead of the ECO (`CLOCK_CHECK_STAGE=8_route`): every figure passes, as in the status above; utilization 55.21%, hold buffers 4.21%, TopMetal2 unused |
-| `signoff run --release` | not run |
+| Commit | cc0d0c8 in a fresh worktree; later commits change records and documents only |
+| Build folder | run release10's (make signoff at 59a9f67 from release8's placement, stopped in the ECO stage's antenna step), copied |
+| Run | the ECO stage's antenna step by hand from release10's checkpoint, with flow/flow.mk's command line and environment, then `make gds views`, `make signoff-run SIGNOFF_FLAGS=--record`, `check-clocks`, `check-scan SCAN_NETLIST=build/flow/9_final.v`, `xcheck` and `check-views`, each make call with `-o build/flow/stamps/6_cts` (commit 3f26e1d changed only comment text in flow/scripts/cts.tcl); record runs/release11.rst |
+| Reproduction | run repro11, `make gds views` at cc0d0c8 on another copy of release10's folder, reran the whole ECO stage and gave the same 8_eco.def, 9_final.def and 9_final.v byte for byte |
+| Verdict | SIGNOFF FAIL: 27 passed, lvs failed (one short, _001717_ with _008615_ near 286, 1612 um); not applicable: lock, frozen, rebuilt, levels, faults, record |
+| Own checks | check-clocks fails core_clk and scan_clk skew (0.655 ns); insertion, schedule, utilization 55.22%, hold buffers 4.23%, TopMetal2, check-scan, xcheck and check-views pass |
+| `signoff run --release` | not run (the verdict is FAIL) |
 
 ## Changes since release7
 
@@ -93,8 +90,10 @@ checks have judged one.
   cf5a0fa). Run eco5, release8's ECO stage with that change, then stopped
   on nine router markers beside the rerouted trunks (runs/eco5.rst).
   Release10's antenna step unwired no trunk and stopped on 50 spacing
-  markers on clock nets that its route session had left clean
-  (runs/release10.rst).
+  markers inside core_clk trunk nets that its route session had left
+  clean (runs/release10.rst). The antenna step now counts the markers on
+  the nets that it routes and on ECO cells (commit cc0d0c8), and
+  release11 passed it with none.
 - The ECO stage's diode step and `make repair-margins` landed after
   release7 and changed nothing in its layout (commits cc48c31 to d404067,
   runs/ant1.rst, runs/margins1.rst, run repro10).
@@ -118,17 +117,28 @@ Weaknesses that remain, each with what limits it:
   release10's late end from 2.370 to 2.508 ns, 0.19 ns under the cap, and
   release8's by 0.30 ns. The gate copies and the padding follow the
   placement, so another placement gives another tree.
-- The ECO stage's antenna step routes its nets among held wires and has no
-  round that releases the held nets named in its markers, as the route
-  session has, and its new session reports spacing markers on clock wires
-  that the route session left clean. Runs eco5 and release10 stopped
-  there, so the stage stops whenever its route leaves a net over the
-  antenna ratio.
+- The ECO stage's moves of late clock branches were made for release6's
+  tree, whose late end lay far above the rest. On release10's routed
+  tree, which met the skew limit, they moved 13 leaves and left core_clk
+  and scan_clk at 0.655 ns of skew against 0.6 ns (release11). The stage
+  has no test that the moves reduce the spread they are meant to reduce.
+- Release11 has one LVS short between two signal nets that the route
+  stage drew (_001717_ and _008615_); the detailed router reported no
+  marker on them and the cause was not traced.
+- The ECO stage's antenna step routes its nets among held wires, with no
+  round that releases held nets named in its markers.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
   is not on this machine. Mutant survivor 15 is killed by a bench run of
   223 s that the bench budget leaves out.
 
 ## Earlier runs
+
+Run release10 (runs/release10.rst) was `make signoff` at commit 59a9f67 on
+a copy of release8's build folder up to placement. Its routed layout met
+every clock target ahead of the ECO stage (core_clk 2.001 to 2.508 ns,
+scan_clk 2.062 to 2.583 ns, the macro group 0.078 ns late), and it stopped
+in the ECO stage's antenna step on 50 spacing markers inside clock trunk
+nets. Release11 finished its ECO stage.
 
 Run release8 (runs/release8.rst) was `make gds views` from an empty build
 folder at commit 3901fb3, the repaired RTL with release7's flow. It stopped
@@ -183,7 +193,7 @@ commits 110cea6 to 3901fb3 changed no port and took the placement from
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.77% (release8's placement, which release10 reused) |
+| Placed utilization | 52.77% (release8's placement, which release10 and release11 reused) |
 | Placed cells | 66,910 (release8 and release10), 1,041 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
@@ -192,10 +202,11 @@ from `make size-report`.
 
 ## Targets
 
-Each figure names its run. The figures are release7's, on the RTL before
-the repairs (commit 6f53e65), except where a row names another run; the
-clock rows are release10's, on the repaired RTL, from its routed layout
-ahead of the ECO stage.
+Each figure names its run. Rows that name release11 are from the final
+layout of the repaired RTL. Rows that name release7 are from the RTL before
+the repairs (commit 6f53e65). Release11's sign-off command passed the
+check of every such row except LVS, but their figures were not read from
+its reports.
 `signoff` is the sign-off command installed on the machine; only its
 SIGNOFF PASS counts as signed off. Own checks are the
 project's scripts for what the command does not measure, run by `make
@@ -203,38 +214,38 @@ signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | +0.550 ns (u_encoder.desc_legal); every mode and corner meets | release7 (signoff slack) | met |
-| Hold, fast corner | >= 0 | +0.083 ns in func (u_rs_decoder.u_inverse.value[2]), +0.058 ns in shift (time_ticks[0]) | release7 (signoff slack) | met |
+| Setup, slow corner | >= 0 | +0.095 ns at worst; every mode and corner meets | release11 (signoff slack) | met |
+| Hold, fast corner | >= 0 | +0.049 ns at worst | release11 (signoff slack) | met |
 | Recovery and removal | >= 0 | met in both modes, removal +0.385 ns at worst (shift, fast) | release7 (signoff slack) | met |
 | Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release7 (signoff sdc) | met |
 | EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
 | CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.222 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
 | 1PPS input delay | 30 ns | in the SDC | release7 (signoff sdc) | met |
 | Clock slew | Liberty's and 150 ps at the typical corner | 75.9 ps at worst over 12,302 register clock pins (u_config.counter[128]) | release7 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.508, net_clk 1.127, ref_clk 1.386, scan_clk 2.583 ns (slow corner with the sign-off factor) | own check-clocks on release10's routed layout ahead of the ECO stage; the final layout not yet measured | met before the ECO |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.507, net_clk 0.173, ref_clk 0.227, scan_clk 0.521 ns (2.062 to 2.583) | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
-| Skew schedule groups | within 150 ps | macro group 1.005 to 1.154 ns against 1.076, 0.078 ns late at worst | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
-| Hold buffers | < 10% of cell area | 4.21% (4,163 cells, port delay cells included; the ECO's 16 hold cells not yet counted) | own check-clocks on release10's routed layout ahead of the ECO stage | met before the ECO |
+| Insertion delay | <= 2.7 ns | core_clk 2.581, net_clk 1.125, ref_clk 1.378, scan_clk 2.655 ns (slow corner with the sign-off factor) | release11 (own check-clocks) | met |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.655 (1.925 to 2.581), scan_clk 0.655 (2.000 to 2.655), net_clk 0.174, ref_clk 0.227 ns | release11 (own check-clocks) | open: core_clk and scan_clk miss |
+| Skew schedule groups | within 150 ps | macro group 1.004 to 1.142 ns against 1.041, 0.101 ns late at worst | release11 (own check-clocks) | met |
+| Hold buffers | < 10% of cell area | 4.23% (4,179 cells, port delay cells included) | release11 (own check-clocks) | met |
 | Static IR drop | <= 3% a rail | 0.079% VDD, 0.088% VSS | release7 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | own check-physical on release7 | met |
+| TopMetal2 unused | no shape | 0 shapes | release11 (own check-physical) | met |
 | Slew, capacitance, fanout | Liberty's | 0 misses | release7 (signoff electrical) | met |
 | Antennas | no violation | 0 nets | release7 (signoff antenna) | met |
-| LVS | no open, short or port miss | passes | release7 (signoff lvs) | met |
-| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 4,864 s); density not run | release7 (signoff drc) | met |
-| Release latency | <= 5 core cycles | 4 cycles | release7 (signoff bench, goals) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release7 (signoff goals) | met |
+| LVS | no open, short or port miss | one short, _001717_ with _008615_ (10 of 11 items) | release11 (signoff lvs) | open |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 7,837 s); density not run | release11 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release11 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release11 (signoff goals) | met |
 | Frame coding time | no longer than before the repairs | 5,659 cycles, the workload's longest frame from release time to last CIF word, equal on the RTL before the repairs (6f53e65) | bench workload (FIGURE frame_cycles) at 948f084 | met |
 | TIME_SET timing | no pps edge under 1 us applies it | earliest edge that loads it 1,499 ns after the request, latest left pending 1,425 ns; every edge from 2 us loads it | bench config run at 029740b | met |
 | Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release7 (signoff goals) | met |
-| Starting utilization | 52% | 52.75% placed, 55.22% routed | release7 (own check-physical; the same placement as release-1.4 and release6) | met |
+| Starting utilization | 52% | 52.77% placed, 55.22% final | release11 (own check-physical; release8's placement) | met |
 | Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,249 standard cells in the final layout, fill left out | release7 (placed and final) | over the estimate |
 | Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release7 (signoff coverage) | met |
 | Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release7 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,768 shift cycles | own check-scan on release7's final netlist | met |
-| Four-state reset | no unknown control output | passes | release7 (make xcheck) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,770 shift cycles | release11 (own check-scan on the final netlist) | met |
+| Four-state reset | no unknown control output | passes | release11 (make xcheck) | met |
 | Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release7 (signoff bench) | met |
-| Views read back | equal to sign-off | 192 pin shapes, both SRAM layouts merged, 24 slack items equal to sign-off, model arcs faster at fast | own check-views on release7 | met |
-| Power | figure | 55.2 mW (workload, typical corner; clock tree 29.5 mW) | release7 (signoff power) | recorded |
+| Views read back | equal to sign-off | every item passes (abstract against the GDS, slack equal to sign-off, model arcs faster at fast) | release11 (own check-views) | met |
+| Power | figure | 54.9 mW (workload, typical corner) | release11 (signoff power) | recorded |
 
 ## Using the repository
 
