@@ -255,7 +255,7 @@ runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
 placed database. It took 23 minutes on a clean clone with an empty HOME
-(commit 134f93f, 7 of 7 passed), with a flow run sharing the machine.
+(commit cc0d0c8, 7 of 7 passed), with another CI run sharing the machine.
 
 Other targets, by stage of work:
 
