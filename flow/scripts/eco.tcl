@@ -546,7 +546,13 @@ proc pad_early_branches {} {
 # millimetre, and the branch's registers must end at least eco_lift_margin
 # under the ceiling and no more than eco_lift_span under it. The earliest
 # such net is taken. A net left without loads goes with its driver.
+# Branches move only when the latest register lies above eco_lift_above:
+# the insertion limit of 2.7 ns less 0.1 ns, since scan_clk reaches the
+# same registers up to 0.09 ns later through the mux. On run release10's
+# routed layout (latest 2.508 ns, spread 0.507) the move of 13 leaves
+# widened the spread to 0.655 ns (run release11) against the limit of 0.6.
 set eco_lift_clock  core_clk
+set eco_lift_above  2.6
 set eco_lift_drop   0.16
 set eco_lift_margin 0.02
 set eco_lift_span   0.40
@@ -600,9 +606,14 @@ proc output_arrival_of {net clock} {
 
 proc lift_late_branches {} {
   global eco_lift_clock eco_lift_drop eco_lift_margin eco_lift_span eco_lift_reach eco_lift_wire \
-    cts_max_fanout
+    eco_lift_above cts_max_fanout
   set latencies [dict get [register_latencies slow] $eco_lift_clock]
   lassign [spread [dict values $latencies]] low mean high
+  if {$high <= $eco_lift_above} {
+    puts [format "Late branches: %s up to %.3f ns, at most %.3f; none moved" \
+      $eco_lift_clock $high $eco_lift_above]
+    return [list 0 0]
+  }
   set ceiling [expr {$high - $eco_lift_drop}]
   set bounds [branch_bounds $latencies]
 
