@@ -11,22 +11,25 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,258 instances
+2,657.34 um in IHP SG13G2. Its final netlist holds 76,385 instances
 without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
 signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip. The figures in this document are from run release7, one whole
-``make signoff`` from an empty build folder at commit c6e49a9: every flow
-stage with the ECO and its moves of late clock branches, the final layout,
-the views, the sign-off command and the project's own checks. The
-generated tables were written from run lift1's build folder, whose layout
-equals release7's byte for byte (every DEF, netlist and SDC, and the GDS
-but for its dates). A table or figure that names another run says so.
-Release7 is the layout of the RTL before the repairs of commits 110cea6 to
-3901fb3 (release restart, slot wait, TIME_SET hold, reset-assertion loads),
-which change no port. The repaired RTL's first final layout, run
-release11, is not signed off (one LVS short, and core_clk and scan_clk
-skew of 0.655 ns against 0.6 ns), so its views and figures are not given
-here.
+chip.
+
+The figures in this document are from run release12, the final layout of
+the RTL with the repairs of commits 110cea6 to 3901fb3 (release restart,
+slot wait, TIME_SET hold, reset-assertion loads), which change no port.
+Release12 was built at commit e6a240d on a copy of run release10's build
+folder. Release10 had run ``make signoff`` at commit 59a9f67 on run
+release8's stages up to placement, which release8 made from an empty
+build folder at commit 3901fb3. At e6a240d, ``make gds views`` and then
+the targets of ``make signoff`` were run with the tree stage's stamp taken
+as current (``-o build/flow/stamps/6_cts``), because commit 3f26e1d changed
+only comment text in that stage's script. The run therefore began at the
+ECO stage, on release10's routed layout, and went on through the final
+layout, the views, the sign-off command and the project's own checks. The
+generated tables were written from release12's build folder. A table or
+figure that names another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -95,7 +98,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release7)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release12)
 
 .. table:: Signal pins
 
@@ -213,58 +216,61 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release7)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release12)
 
 .. table:: Clock insertion delay
 
    ======== ===== ====== ======== ========
    Clock    Mode  Corner Min (ns) Max (ns)
    ======== ===== ====== ======== ========
-   core_clk func  slow   0.935    2.392
-   net_clk  func  slow   0.843    1.028
-   ref_clk  func  slow   1.077    1.109
-   core_clk func  fast   0.434    1.150
-   net_clk  func  fast   0.372    0.481
-   ref_clk  func  fast   0.514    0.538
-   scan_clk shift slow   0.938    2.395
-   scan_clk shift fast   0.438    1.153
+   core_clk func  slow   0.911    2.330
+   net_clk  func  slow   0.843    1.011
+   ref_clk  func  slow   1.036    1.253
+   core_clk func  fast   0.421    1.043
+   net_clk  func  fast   0.366    0.462
+   ref_clk  func  fast   0.487    0.591
+   scan_clk shift slow   0.915    2.334
+   scan_clk shift fast   0.425    1.047
    ======== ===== ====== ======== ========
 
 .. end generated clocks table
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release7
+corner and the skew at 0.6 ns. The register latencies of run release12
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release7
+.. table:: Insertion delay against the cap, slow corner, run release12
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,641     2.558       2.262      0.558       0.142
-   net_clk    func   1,503      1.124       1.084      0.190       1.576
-   ref_clk    func   158        1.229       1.213      0.033       1.471
-   scan_clk   shift  12,302     2.644       2.348      0.558       0.056
+   core_clk   func   10,646     2.491       2.218      0.494       0.209
+   net_clk    func   1,503      1.122       1.106      0.171       1.578
+   ref_clk    func   163        1.378       1.166      0.227       1.322
+   scan_clk   shift  12,312     2.566       2.280      0.522       0.134
    ========== ====== ========== =========== ========== =========== ==========
 
-Every clock meets the cap, scan_clk with 0.056 ns to spare, and the 0.6 ns
-skew limit, core_clk and scan_clk with 0.042 ns to spare (scan_clk from
-2.086 to 2.644 ns; section 8 of the specification).
+Every clock meets the cap and the 0.6 ns skew limit of section 8 of the
+specification. Of the four, scan_clk comes closest to both, with 0.134 ns
+left under the cap and a spread of 0.522 ns (2.043 to 2.566 ns), 0.078 ns
+under the limit.
 
 3.2 Port registers
 ------------------
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run release7 the
-largest offsets at the slow corner were 0.222 ns on core_clk (76 port
-registers), 0.019 ns on net_clk (27) and 0.001 ns on ref_clk (1), against
-0.5 ns, and 0.283 ns on scan_clk in shift (125), against 1.2 ns. The mean
-latencies of section 3.3 come from the hand-off SDC of the same run.
+command measures their offsets from the mean. In run release12 the
+largest offsets at the slow corner were 0.133 ns on core_clk (76 port
+registers) and 0.147 ns on net_clk (27), against a limit of 0.5 ns. The
+one ref_clk port register lay 0.005 ns from its mean, against 1.831 ns,
+and the largest scan_clk offset in shift was 0.226 ns (124 port
+registers), against 1.2 ns. The mean latencies of section 3.3 come from
+the hand-off SDC of the same run.
 
 3.3 Budget references
 ---------------------
@@ -275,20 +281,20 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release7)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release12)
 
 .. table:: Port budget references
 
-   ======== ===== ====== ========= ======== ==============================================
+   ======== ===== ====== ========= ======== ===========================================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
-   ======== ===== ====== ========= ======== ==============================================
-   net_clk  func  slow   1.031     1.031    u_edi_fifo.storage[3][36]$_DFFE_PP_/CLK
-   core_clk func  slow   2.153     2.153    u_time_interleaver.tag_rotate[8]$_DFF_PN0_/CLK
-   net_clk  func  fast   0.458     0.458    u_edi_rx.queue_word[169]$_DFFE_PN0P_/CLK
-   core_clk func  fast   0.976     0.976    u_time_interleaver.class_bits[411]$_DFF_P_/CLK
-   scan_clk shift slow   2.235     2.235    u_time_interleaver.TI0.wdata[28]$_DFF_P_/CLK
-   scan_clk shift fast   1.007     1.007    u_encoder.u_table.fields[140]$_DFF_P_/CLK
-   ======== ===== ====== ========= ======== ==============================================
+   ======== ===== ====== ========= ======== ===========================================================
+   net_clk  func  slow   1.051     1.051    u_edi_fifo.storage[5][11]$_DFFE_PP_/CLK
+   core_clk func  slow   2.111     2.111    u_tag_decoder.local_seconds[0]$_DFFE_PN0P_/CLK
+   net_clk  func  fast   0.462     0.462    u_edi_rx.queue_word[55]$_DFFE_PN0P_/CLK
+   core_clk func  fast   0.953     0.953    u_tag_decoder.horizon_raw[16]$_DFFE_PN0P_/CLK
+   scan_clk shift slow   2.171     2.171    u_local_time.set_hold[15]$_DFFE_PN0P_/CLK
+   scan_clk shift fast   0.976     0.976    u_time_interleaver.TI0.g_byte[4].read_byte[6]$_DFF_PN0_/CLK
+   ======== ===== ====== ========= ======== ===========================================================
 
 .. end generated references table
 
@@ -298,18 +304,18 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run release7 at the slow corner.
+of run release12 at the slow corner.
 
-.. table:: Skew schedule, run release7
+.. table:: Skew schedule, run release12
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.112          1.030 to 1.145
+   macros       -1.15        0.15 ns       1.068          1.004 to 1.141
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.262
-ns). The earliest macro pin lies 0.082 ns before the target, inside the
+The offset counts from the mean latency of the core_clk registers (2.218
+ns). The latest macro pin lies 0.073 ns after the target, inside the
 tolerance. The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
 of hold at the slow corner, and the early clock removes most hold repair
 on them and gives each read about 1 ns more. The schedule lies wholly
@@ -343,9 +349,9 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release7 the sign-off IR
-check gave 0.079% on VDD and 0.088% on VSS, with every strap fed, and the
-power check gave 55.2 mW on the workload at the typical corner. The rest
+each rail for the chip as a whole. In run release12 the sign-off IR
+check gave 0.113% on VDD and 0.100% on VSS, with every strap fed, and the
+power check gave 55.0 mW on the workload at the typical corner. The rest
 of the 3% is left to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
 
@@ -397,23 +403,23 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release7. Chain n runs from
-scan_in[n] to scan_out[n], and a shift takes 1,788 scan_clk cycles, the
+the next table from the scan report of run release12. Chain n runs from
+scan_in[n] to scan_out[n], and a shift takes 1,789 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release7
+.. table:: Scan chains, run release12
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
    ====== =========== ======== ===========================
-   0      core_clk    1,788    scan_in[0], scan_out[0]
-   1      core_clk    1,785    scan_in[1], scan_out[1]
+   0      core_clk    1,789    scan_in[0], scan_out[0]
+   1      core_clk    1,784    scan_in[1], scan_out[1]
    2      core_clk    1,769    scan_in[2], scan_out[2]
    3      core_clk    1,768    scan_in[3], scan_out[3]
    4      core_clk    1,768    scan_in[4], scan_out[4]
-   5      core_clk    1,763    scan_in[5], scan_out[5]
+   5      core_clk    1,768    scan_in[5], scan_out[5]
    6      net_clk     1,503    scan_in[6], scan_out[6]
-   7      ref_clk     158      scan_in[7], scan_out[7]
+   7      ref_clk     163      scan_in[7], scan_out[7]
    ====== =========== ======== ===========================
 
 A capture mode is not constrained or signed off. Only shift is timed in
@@ -433,12 +439,12 @@ SRAM, not the arrays.
 8 Known misses
 ==============
 
-None. The sign-off command passed every check in run release7, and every
+None. The sign-off command passed every check in run release12, and every
 one of the project's own checks passed on the same layout.
 
-Setup and hold pass in both modes at every corner (setup +0.550 ns at the
-slow corner, hold +0.083 ns in func and +0.058 ns in shift at the fast
-corner), as do all recovery and removal checks. The clock figures are
-measured with the sign-off capacitance factor of 1.12 at the slow corner.
-A chip that balances its own taps against these trees must allow for the
-latencies of section 3.1.
+Setup and hold pass in both modes at every corner (setup +0.081 ns at the
+slow corner, hold +0.081 ns in func and in shift at the fast corner), as
+do all recovery and removal checks. The clock figures are measured with
+the sign-off capacitance factor of 1.12 at the slow corner. A chip that
+balances its own taps against these trees must allow for the latencies of
+section 3.1.
