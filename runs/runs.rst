@@ -58,6 +58,7 @@ Area is the standard-cell area of the stage's database.
    cts6      59a9f67   clock tree +0.003/+0.298  0/0             +0.148    n/a       n/a    n/a
    release10 59a9f67   route, ECO +0.076/+1.673  0/0             +0.080    0         0      1.61
    release11 cc0d0c8   GDS, ECO   +0.095 (all)   0               +0.049    0         0      1.61
+   release12 e6a240d   GDS, ECO   +0.081 (all)   0               +0.081    0         0      1.61
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -154,3 +155,8 @@ short, and the own clock check misses 0.6 ns of skew (0.655 ns). Run
 repro11, make of the ECO stage from release10's routed layout at the same
 commit, gave the same final layout byte for byte, so it has no row of its
 own. Its slack is the sign-off command's.
+release12 is make gds views and the targets of make signoff on a copy of
+release10's build folder at e6a240d, which reran the ECO stage without
+moves of late branches and the final stage with cuts at the minimum
+spacing moved apart (runs/release12.rst): SIGNOFF PASS with 28 checks,
+and every own check passes. Its slack is the sign-off command's.

@@ -9,35 +9,32 @@ sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
 flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
 two modes (func, shift), with full scan and clock gating.
 
-![Final layout of run release11](runs/final.png)
+![Final layout of run release12](runs/final.png)
 
-The picture is the final layout of run release11 without its fill cells:
+The picture is the final layout of run release12 without its fill cells:
 the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: not signed off at this commit.** The RTL repairs of the release
-unit, the TAG decoder, local time and the CDC FIFO (section "Changes since
-release7") landed after release7, whose SIGNOFF PASS holds for the RTL at
-commit 6f53e65 only. Run release11 is the first final layout of the
-repaired RTL on the frozen outline: SIGNOFF FAIL, with 27 checks passed
-and one LVS short between two signal nets drawn by the route stage. The
-own clock check misses the 0.6 ns skew limit in both modes (core_clk and
-scan_clk 0.655 ns), because the ECO stage's moves of late clock branches
-widened a spread of 0.507 ns that met the limit on the routed layout.
-Every other own check passes.
+**Status: signed off (run release12, SIGNOFF PASS).** Release12 is the
+final layout of the RTL with the repairs of the release unit, the TAG
+decoder, local time and the CDC FIFO (section "Changes since release7"),
+made at commit e6a240d from release10's routed layout on the frozen
+outline. The sign-off command passed all 28 checks and every own check
+passed. `signoff run --release` was not run on it, and the open items in
+signoff/pending (UEP profiles, mutant survivor 15) stand as before.
 
-## Run release11
+## Run release12
 
 | Item | Value |
 |---|---|
-| Commit | cc0d0c8 in a fresh worktree; later commits change records and documents only |
+| Commit | e6a240d; later commits change records and documents only |
 | Build folder | run release10's (make signoff at 59a9f67 from release8's placement, stopped in the ECO stage's antenna step), copied |
-| Run | the ECO stage's antenna step by hand from release10's checkpoint, with flow/flow.mk's command line and environment, then `make gds views`, `make signoff-run SIGNOFF_FLAGS=--record`, `check-clocks`, `check-scan SCAN_NETLIST=build/flow/9_final.v`, `xcheck` and `check-views`, each make call with `-o build/flow/stamps/6_cts` (commit 3f26e1d changed only comment text in flow/scripts/cts.tcl); record runs/release11.rst |
-| Reproduction | run repro11, `make gds views` at cc0d0c8 on another copy of release10's folder, reran the whole ECO stage and gave the same 8_eco.def, 9_final.def and 9_final.v byte for byte |
-| Verdict | SIGNOFF FAIL: 27 passed, lvs failed (one short, _001717_ with _008615_ near 286, 1612 um); not applicable: lock, frozen, rebuilt, levels, faults, record |
-| Own checks | check-clocks fails core_clk and scan_clk skew (0.655 ns); insertion, schedule, utilization 55.22%, hold buffers 4.23%, TopMetal2, check-scan, xcheck and check-views pass |
-| `signoff run --release` | not run (the verdict is FAIL) |
+| Run | `make gds views`, then `make signoff-run SIGNOFF_FLAGS=--record`, `check-clocks`, `check-scan SCAN_NETLIST=build/flow/9_final.v`, `xcheck` and `check-views`, each make call with `-o build/flow/stamps/6_cts` (commit 3f26e1d changed only comment text in flow/scripts/cts.tcl); make reran the ECO and final stages. The worktree stood at 89d7159 when make started and was moved to e6a240d, which changes only flow/scripts/final.tcl, before the final stage (runs/release12.rst) |
+| Reproduction | run repro12, `make -o build/flow/stamps/6_cts final` at e6a240d on another copy of release10's folder, gave the same 8_eco.def, 9_final.def and 9_final.v byte for byte |
+| Verdict | SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record |
+| Own checks | check-clocks (insertion, skew, schedule, utilization 55.21%, hold buffers 4.21%, TopMetal2), check-scan, xcheck and check-views pass |
+| `signoff run --release` | not run: a whole sign-off run (about 2.2 hours) did not fit the session |
 
 ## Changes since release7
 
@@ -94,6 +91,16 @@ Every other own check passes.
   clean (runs/release10.rst). The antenna step now counts the markers on
   the nets that it routes and on ECO cells (commit cc0d0c8), and
   release11 passed it with none.
+- The ECO stage moves late clock branches only where the latest core_clk
+  register lies above 2.6 ns (commit 89d7159). On release10's routed tree
+  (latest 2.508 ns, spread 0.507 ns) the moves had widened the spread to
+  0.655 ns in release11.
+- The final stage moves apart cuts of different nets that stand within
+  0.22 um (commit e6a240d). The kit's LVS extraction grows each Via1 to
+  Via4 cut by 0.11 um, so two cuts at Via1's minimum spacing read as one
+  contact. This gave release11's one LVS short (_001717_ with _008615_ on
+  pins B and C of cell _061925_). A cut on a Metal1 pin moves 0.02 um
+  along the pin, and the stage stops where a pair is left.
 - The ECO stage's diode step and `make repair-margins` landed after
   release7 and changed nothing in its layout (commits cc48c31 to d404067,
   runs/ant1.rst, runs/margins1.rst, run repro10).
@@ -118,13 +125,15 @@ Weaknesses that remain, each with what limits it:
   release8's by 0.30 ns. The gate copies and the padding follow the
   placement, so another placement gives another tree.
 - The ECO stage's moves of late clock branches were made for release6's
-  tree, whose late end lay far above the rest. On release10's routed
-  tree, which met the skew limit, they moved 13 leaves and left core_clk
-  and scan_clk at 0.655 ns of skew against 0.6 ns (release11). The stage
-  has no test that the moves reduce the spread they are meant to reduce.
-- Release11 has one LVS short between two signal nets that the route
-  stage drew (_001717_ and _008615_); the detailed router reported no
-  marker on them and the cause was not traced.
+  tree, whose late end lay far above the rest. On release10's tree they
+  widened the spread (release11), and they now run only above 2.6 ns. The
+  stage has no test that the moves reduce the spread they are meant to
+  reduce.
+- The final stage moves only Via1 cuts that sit on a cell's Metal1 pin
+  with room to move. Any other pair of cuts within 0.22 um stops the
+  stage. The detailed router does not avoid such pairs.
+- Setup slack in release12 is +0.081 ns (u_time_interleaver.run_cu[0] to
+  TI0.req), against +0.550 ns in release7.
 - The ECO stage's antenna step routes its nets among held wires, with no
   round that releases held nets named in its markers.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
@@ -133,12 +142,17 @@ Weaknesses that remain, each with what limits it:
 
 ## Earlier runs
 
+Run release11 (runs/release11.rst) finished release10's ECO stage at
+commit cc0d0c8, with the moves of late branches, and gave SIGNOFF FAIL on
+one LVS short, with core_clk and scan_clk skew of 0.655 ns against 0.6 ns
+by the own check.
+
 Run release10 (runs/release10.rst) was `make signoff` at commit 59a9f67 on
 a copy of release8's build folder up to placement. Its routed layout met
 every clock target ahead of the ECO stage (core_clk 2.001 to 2.508 ns,
 scan_clk 2.062 to 2.583 ns, the macro group 0.078 ns late), and it stopped
 in the ECO stage's antenna step on 50 spacing markers inside clock trunk
-nets. Release11 finished its ECO stage.
+nets. Release11 finished its ECO stage, and release12 ran it again.
 
 Run release8 (runs/release8.rst) was `make gds views` from an empty build
 folder at commit 3901fb3, the repaired RTL with release7's flow. It stopped
@@ -193,7 +207,7 @@ commits 110cea6 to 3901fb3 changed no port and took the placement from
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.77% (release8's placement, which release10 and release11 reused) |
+| Placed utilization | 52.77% (release8's placement, which release10, release11 and release12 reused) |
 | Placed cells | 66,910 (release8 and release10), 1,041 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
@@ -202,11 +216,9 @@ from `make size-report`.
 
 ## Targets
 
-Each figure names its run. Rows that name release11 are from the final
-layout of the repaired RTL. Rows that name release7 are from the RTL before
-the repairs (commit 6f53e65). Release11's sign-off command passed the
-check of every such row except LVS, but their figures were not read from
-its reports.
+Each figure names its run. Rows that name release12 are from the signed-off
+final layout of the repaired RTL. Rows that name another run give a figure
+that release12 does not measure again.
 `signoff` is the sign-off command installed on the machine; only its
 SIGNOFF PASS counts as signed off. Own checks are the
 project's scripts for what the command does not measure, run by `make
@@ -214,38 +226,38 @@ signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | +0.095 ns at worst; every mode and corner meets | release11 (signoff slack) | met |
-| Hold, fast corner | >= 0 | +0.049 ns at worst | release11 (signoff slack) | met |
-| Recovery and removal | >= 0 | met in both modes, removal +0.385 ns at worst (shift, fast) | release7 (signoff slack) | met |
-| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release7 (signoff sdc) | met |
-| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.019 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
-| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.222 ns (limit 0.5) | release7 (signoff sdc, clocks) | met |
-| 1PPS input delay | 30 ns | in the SDC | release7 (signoff sdc) | met |
-| Clock slew | Liberty's and 150 ps at the typical corner | 75.9 ps at worst over 12,302 register clock pins (u_config.counter[128]) | release7 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.581, net_clk 1.125, ref_clk 1.378, scan_clk 2.655 ns (slow corner with the sign-off factor) | release11 (own check-clocks) | met |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.655 (1.925 to 2.581), scan_clk 0.655 (2.000 to 2.655), net_clk 0.174, ref_clk 0.227 ns | release11 (own check-clocks) | open: core_clk and scan_clk miss |
-| Skew schedule groups | within 150 ps | macro group 1.004 to 1.142 ns against 1.041, 0.101 ns late at worst | release11 (own check-clocks) | met |
-| Hold buffers | < 10% of cell area | 4.23% (4,179 cells, port delay cells included) | release11 (own check-clocks) | met |
-| Static IR drop | <= 3% a rail | 0.079% VDD, 0.088% VSS | release7 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | release11 (own check-physical) | met |
-| Slew, capacitance, fanout | Liberty's | 0 misses | release7 (signoff electrical) | met |
-| Antennas | no violation | 0 nets | release7 (signoff antenna) | met |
-| LVS | no open, short or port miss | one short, _001717_ with _008615_ (10 of 11 items) | release11 (signoff lvs) | open |
-| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 7,837 s); density not run | release11 (signoff drc) | met |
-| Release latency | <= 5 core cycles | 4 cycles | release11 (signoff bench, goals) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release11 (signoff goals) | met |
+| Setup, slow corner | >= 0 | +0.081 ns at worst; every mode and corner meets | release12 (signoff slack) | met |
+| Hold, fast corner | >= 0 | +0.081 ns at worst | release12 (signoff slack) | met |
+| Recovery and removal | >= 0 | met in both modes, removal +0.375 ns at worst (shift, fast) | release12 (signoff slack) | met |
+| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release12 (signoff sdc) | met |
+| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.147 ns (limit 0.5) | release12 (signoff sdc, clocks) | met |
+| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.133 ns (limit 0.5) | release12 (signoff sdc, clocks) | met |
+| 1PPS input delay | 30 ns | in the SDC | release12 (signoff sdc) | met |
+| Clock slew | Liberty's and 150 ps at the typical corner | 136.4 ps at worst over 12,312 register clock pins (u_reply_fifo.storage[1][3]) | release12 (signoff clocks) | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.491, net_clk 1.122, ref_clk 1.378, scan_clk 2.566 ns (slow corner with the sign-off factor) | release12 (own check-clocks) | met |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.494 (1.997 to 2.491), scan_clk 0.522 (2.043 to 2.566), net_clk 0.171, ref_clk 0.227 ns | release12 (own check-clocks) | met |
+| Skew schedule groups | within 150 ps | macro group 1.004 to 1.141 ns against 1.068, 0.073 ns late at worst | release12 (own check-clocks) | met |
+| Hold buffers | < 10% of cell area | 4.21% (4,163 cells, port delay cells included) | release12 (own check-clocks) | met |
+| Static IR drop | <= 3% a rail | 0.113% VDD, 0.100% VSS | release12 (signoff ir) | met |
+| TopMetal2 unused | no shape | 0 shapes | release12 (own check-physical) | met |
+| Slew, capacitance, fanout | Liberty's | 0 misses | release12 (signoff electrical) | met |
+| Antennas | no violation | 0 nets | release12 (signoff antenna) | met |
+| LVS | no open, short or port miss | 0 opens, 0 shorts, 11 of 11 items | release12 (signoff lvs) | met |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 7,896 s); density not run | release12 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release12 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release12 (signoff goals) | met |
 | Frame coding time | no longer than before the repairs | 5,659 cycles, the workload's longest frame from release time to last CIF word, equal on the RTL before the repairs (6f53e65) | bench workload (FIGURE frame_cycles) at 948f084 | met |
 | TIME_SET timing | no pps edge under 1 us applies it | earliest edge that loads it 1,499 ns after the request, latest left pending 1,425 ns; every edge from 2 us loads it | bench config run at 029740b | met |
-| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release7 (signoff goals) | met |
-| Starting utilization | 52% | 52.77% placed, 55.22% final | release11 (own check-physical; release8's placement) | met |
-| Placed cells | about 32,000 (estimate) | 66,676 placed, 1,040 of them tie cells; 76,249 standard cells in the final layout, fill left out | release7 (placed and final) | over the estimate |
-| Coverage | 90% lines and branches | 96.5% of lines, 95.8% of branches | release7 (signoff coverage) | met |
-| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release7 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,770 shift cycles | release11 (own check-scan on the final netlist) | met |
-| Four-state reset | no unknown control output | passes | release11 (make xcheck) | met |
-| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release7 (signoff bench) | met |
-| Views read back | equal to sign-off | every item passes (abstract against the GDS, slack equal to sign-off, model arcs faster at fast) | release11 (own check-views) | met |
-| Power | figure | 54.9 mW (workload, typical corner) | release11 (signoff power) | recorded |
+| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release12 (signoff goals) | met |
+| Starting utilization | 52% | 52.77% placed, 55.21% final | release12 (own check-physical; release8's placement) | met |
+| Placed cells | about 32,000 (estimate) | 66,910 placed, 1,041 of them tie cells; 76,376 standard cells in the final layout, fill left out | release12 (release8's placement; final) | over the estimate |
+| Coverage | 90% lines and branches | 96.7% of lines, 96.0% of branches | release12 (signoff coverage) | met |
+| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release12 (signoff mutants) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,770 shift cycles | release12 (own check-scan on the final netlist) | met |
+| Four-state reset | no unknown control output | passes | release12 (make xcheck) | met |
+| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release12 (signoff bench) | met |
+| Views read back | equal to sign-off | every item passes (abstract against the GDS, slack equal to sign-off, model arcs faster at fast) | release12 (own check-views) | met |
+| Power | figure | 55.0 mW (workload, typical corner) | release12 (signoff power) | recorded |
 
 ## Using the repository
 
@@ -254,8 +266,8 @@ model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 23 minutes on a clean clone with an empty HOME
-(commit cc0d0c8, 7 of 7 passed), with another CI run sharing the machine.
+placed database. It took 22 minutes on a clean clone with an empty HOME
+(commit e6a240d, 7 of 7 passed), with a sign-off run sharing the machine.
 
 Other targets, by stage of work:
 
@@ -266,8 +278,8 @@ Other targets, by stage of work:
 | `make xcheck` | Four-state reset check in Icarus |
 | `make proofs` | Induction proofs that mutant survivors 110 and 96 change no output |
 | `make synth floorplan scan pdn place` | Flow stages, each with its checkpoint in build/flow |
-| `make cts groute route eco final gds views` | Clock tree, routing, ECO, fill, GDS and the hand-off views |
-| `make eco` | Moves of late clock branches, padding of early ones and repair on extracted parasitics after routing, ahead of the final stage; diodes on the nets that its route leaves over the antenna ratio |
+| `make cts groute route eco final gds views` | Clock tree, routing, ECO, cut spacing and fill, GDS and the hand-off views |
+| `make eco` | Moves of late clock branches (only where the latest register lies above 2.6 ns), padding of early ones and repair on extracted parasitics after routing, ahead of the final stage; diodes on the nets that its route leaves over the antenna ratio |
 | `make ci-place` | Flow through placement with its checks |
 | `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
@@ -280,8 +292,7 @@ Other targets, by stage of work:
 | `make signoff` | Every stage to GDS and views, the sign-off run, the views read back and the own checks |
 
 A whole sign-off run includes the kit's extra DRC rules, which run on one
-core; in run release7 the drc check ended 4,864 s into the sign-off
-command, its last check. The density rules are not run for the block.
+core; in run release12 the drc check took 7,896 s and ended last. The density rules are not run for the block.
 They judge metal
 and active density over windows of the whole die after fill, and the block
 carries no fill shapes of its own: the chip fills after assembly, over the
