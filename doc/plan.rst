@@ -391,6 +391,12 @@ it moved nine branches and padded none, added one hold cell and 7 fanout
 buffers and resized one gate, and rerouted 37 nets (26 touched, 11 in
 their way), with no marker, open or antenna.
 
+The final stage moves apart cuts of different nets that stand within
+0.22 um of each other, because the kit's LVS extraction grows every Via1
+to Via4 cut by 0.11 um and reads such a pair as one contact. A Via1 cut
+on a cell's Metal1 pin moves along the pin with a joining Metal2
+segment, and any pair left stops the stage.
+
 A net that the ECO's route leaves over the antenna ratio gets a diode in
 the route session (repair_antennas with no ratio margin, so that only nets
 over the ratio take one, every other cell locked), and a third session
@@ -611,7 +617,9 @@ under the latest. The highest such net is padded first. Trunk nets keep
 their wires; only the padded leaf nets and the new ones are routed again.
 
 Ahead of the padding, the ECO stage brings the late end down on the same
-parasitics. Taken from the root down, a branch driven by a buffer whose
+parasitics, where the latest core_clk register lies above 2.6 ns (0.1 ns
+under the cap, since scan_clk reaches the same registers up to 0.09 ns
+later). Taken from the root down, a branch driven by a buffer whose
 latest core_clk register lies above the ceiling (the latest register less
 0.16 ns) is moved to an earlier trunk net of the same gating: the same
 root mux and the same clock gates above it, and no macro branch, so that
@@ -626,7 +634,8 @@ ECO's nets. In run release7 nine branches moved, with estimated gains of
 960 registers below it) and eight leaf buffers of the ungated registers'
 tree. The routed core_clk registers went from 2.003 to 2.710 ns ahead of
 the ECO to 1.999 to 2.558 ns after it, and the padding found no leaf under
-its floor.
+its floor. In run release12 the latest register read 2.508 ns ahead of the
+ECO, so no branch moved.
 
 8.1 Shift clocking
 ------------------
