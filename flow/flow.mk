@@ -127,11 +127,11 @@ CLOCK_COMMON := $(FLOW_COMMON) flow/scripts/clock_tree.tcl signoff/skew_schedule
 $(STAMPS)/6_cts: $(FLOW_OUT)/5_place.odb FORCE
 	$(call stamp,$(FLOW_OUT)/5_place.odb $(CLOCK_COMMON) flow/scripts/cts.tcl)
 $(STAMPS)/7_groute: $(FLOW_OUT)/6_cts.odb FORCE
-	$(call stamp,$(FLOW_OUT)/6_cts.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
+	$(call stamp,$(FLOW_OUT)/6_cts.odb $(CLOCK_COMMON) flow/scripts/diodes.tcl flow/scripts/route.tcl)
 $(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
 	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
 $(STAMPS)/8_eco: $(FLOW_OUT)/8_route.odb FORCE
-	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/extract.tcl flow/scripts/eco.tcl)
+	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/diodes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl)
 $(STAMPS)/9_final: $(FLOW_OUT)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_OUT)/8_eco.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
 
@@ -325,3 +325,48 @@ size-report:
 	SIZE_STEP=units SIZE_OUT=$(SIZE_OUT) $(YOSYS) -l $(SIZE_OUT)/units.log -c flow/scripts/size_report.tcl
 	SIZE_STEP=layout SIZE_OUT=$(SIZE_OUT) SIZE_FINAL=$(SIZE_FINAL) \
 	  $(OPENROAD) -log $(SIZE_OUT)/layout.log flow/scripts/size_report.tcl
+
+# ----------------------------------------------------------------------------
+# Strict antenna count on the GDS
+# ----------------------------------------------------------------------------
+# Sign-off's antenna check does not see the metal and gates inside the
+# SRAMs, and the kit's antenna deck counts a driver or diode that only a
+# higher metal joins. This copy of the kit's deck, made at run time, counts
+# a driver or diode only from the metal that joins it, over the whole GDS
+# with the SRAM layouts. Any gate over the technology LEF's ratio fails it.
+# ANTENNA_GDS, ANTENNA_TOP and ANTENNA_OUT pick another layout.
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS     ?= $(FLOW_OUT)/9_final.gds
+ANTENNA_TOP     ?= vigor_mfe
+ANTENNA_OUT     ?= $(FLOW_OUT)/antenna
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antennas check-antennas-case
+check-antennas: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/strict.drc $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna.log
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_OUT)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var}) / area' $(ANTENNA_OUT)/strict.drc
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc
+	$(call TIMED,check_antennas) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_OUT)/antenna.log 2>&1 || { tail -5 $(ANTENNA_OUT)/antenna.log; exit 1; }
+	python3 flow/scripts/antenna_report.py $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna.log \
+	  $(ANTENNA_OUT)/antenna.txt
+
+# The check on a layout made to break the ratio: it must fail there, and
+# name the one gate of the case (Metal1 ratio 308.3) and not the other
+ANTENNA_CASE := build/antenna_case
+
+check-antennas-case:
+	@mkdir -p $(ANTENNA_CASE) $(FLOW_OUT)/reports
+	klayout -b -r tests/antenna/make_case.py -rd output=$(ANTENNA_CASE)/case.gds
+	if $(MAKE) --no-print-directory check-antennas ANTENNA_GDS=$(ANTENNA_CASE)/case.gds \
+	     ANTENNA_TOP=antenna_case ANTENNA_OUT=$(ANTENNA_CASE) ANTENNA_THREADS=2; then \
+	  echo "FAIL: the strict antenna check passed a layout that breaks the ratio"; exit 1; fi
+	test `grep -vc '^#' $(ANTENNA_CASE)/antenna.txt` = 1
+	grep -q '^Ant.b_Metal1  *308.3 ' $(ANTENNA_CASE)/antenna.txt
+	@echo "PASS: the strict antenna check fails on the case and names its one gate"

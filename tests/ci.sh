@@ -38,6 +38,9 @@ step xcheck     make --no-print-directory xcheck
 # Induction proofs that mutant survivors 110 and 96 change no output
 step proofs     make --no-print-directory proofs
 
+# The strict antenna check fails on a layout made to break the ratio
+step antenna    make --no-print-directory check-antennas-case
+
 # Flow through global placement, its own checks, and the early sign-off run
 step place      make --no-print-directory ci-place
 step early      make --no-print-directory signoff-early

@@ -64,14 +64,17 @@ signoff-run:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every stage to GDS and the views, the sign-off command, then the project's
-# own checks: clocks and layout, the views read back against the sign-off
-# slack, scan shift on the final netlist and the four-state reset check.
-# Every part runs, and any failure fails the target.
+# own checks: the strict antenna count (beside the sign-off command, its
+# output in build/flow/antenna/make.log), clocks and layout, the views read
+# back against the sign-off slack, scan shift on the final netlist and the
+# four-state reset check. Every part runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds views
-	@failed=0; \
+	@failed=0; mkdir -p $(FLOW_OUT)/antenna; \
+	$(MAKE) --no-print-directory check-antennas > $(FLOW_OUT)/antenna/make.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	wait $$antenna || failed=1; tail -3 $(FLOW_OUT)/antenna/make.log; \
 	$(MAKE) --no-print-directory check-views || failed=1; \
 	$(MAKE) --no-print-directory check-clocks || failed=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW_OUT)/9_final.v || failed=1; \

@@ -1,8 +1,9 @@
 # ============================================================================
-# check_physical.tcl : hold buffers, utilization and TopMetal2
+# check_physical.tcl : hold buffers, utilization, TopMetal2 and SRAM diodes
 # ============================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/diodes.tcl
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -180,6 +181,16 @@ dict for {name master} $masters {
   }
 }
 verdict [string tolower $chip_layer] [expr {![llength $found]}] "[llength $found] shapes [lrange $found 0 2]"
+
+# ----------------------------------------------------------------------------
+# SRAM diodes
+# ----------------------------------------------------------------------------
+# Every SRAM input, and every gate that an SRAM output drives, has a diode
+# of its own on its net beside it (diodes.tcl)
+set targets [llength [macro_diode_targets]]
+set missing [missing_macro_diodes]
+verdict sram_diodes [expr {$targets > 0 && ![llength $missing]}] \
+  "[llength $missing] of $targets pins without a diode beside them [lrange $missing 0 2]"
 
 if {$failures} {
   puts "check_physical: $failures failed"

@@ -4,6 +4,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/diodes.tcl
 set step $::env(ROUTE_STEP)
 
 proc route_layers {} {
@@ -61,6 +62,7 @@ if {$step eq "global"} {
     incr diodes
   }
   puts "Input diodes: $diodes"
+  write_new_cells $out/reports/7_groute_macro_diodes.txt [macro_diodes]
   global_connect
   detailed_placement
   check_placement -verbose
@@ -161,6 +163,16 @@ if {$step eq "global"} {
   # --------------------------------------------------------------------------
   # Antennas
   # --------------------------------------------------------------------------
+  # A repair buffer ahead of an SRAM pin or a gate that an SRAM drives
+  # leaves that pin on a new net without a diode: it gets one here
+  global_route -start_incremental
+  set late_diodes [macro_diodes]
+  write_new_cells $out/reports/7_groute_macro_diodes_late.txt $late_diodes
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/7_groute_congestion_diodes.rpt
+  # The final check stops on a pin left without one; here it is reported
+  report_missing_macro_diodes $out/reports/7_groute_macro_diodes_missing.txt
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
   check_placement -verbose
   check_antennas -report_file $out/reports/7_groute_antennas.txt
