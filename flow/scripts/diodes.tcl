@@ -18,9 +18,11 @@
 # A diode counts as beside an SRAM pin within the halo plus
 # macro_diode_pin_reach of the pin, and beside a gate within
 # macro_diode_gate_reach of the gate (um). Some 290 diodes line each
-# SRAM's pin edge, and legalizing them moved some 30 um along the row.
-set macro_diode_pin_reach  45.0
-set macro_diode_gate_reach 30.0
+# SRAM's pin edge among the logic there: on run diode1's global route the
+# legalizer left pin diodes up to 72.5 um beyond the halo, most of them
+# at FS1 in the channel, and gate diodes up to 49.1 um from the gate.
+set macro_diode_pin_reach  90.0
+set macro_diode_gate_reach 60.0
 
 proc is_macro {inst} {
   return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
