@@ -131,7 +131,7 @@ $(STAMPS)/7_groute: $(FLOW_OUT)/6_cts.odb FORCE
 $(STAMPS)/8_route: $(FLOW_OUT)/7_groute.odb FORCE
 	$(call stamp,$(FLOW_OUT)/7_groute.odb $(CLOCK_COMMON) flow/scripts/route.tcl)
 $(STAMPS)/8_eco: $(FLOW_OUT)/8_route.odb FORCE
-	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/diodes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl)
+	$(call stamp,$(FLOW_OUT)/8_route.odb $(CLOCK_COMMON) flow/scripts/diodes.tcl flow/scripts/diode_cover.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl)
 $(STAMPS)/9_final: $(FLOW_OUT)/8_eco.odb FORCE
 	$(call stamp,$(FLOW_OUT)/8_eco.odb $(CLOCK_COMMON) flow/scripts/final.tcl)
 
@@ -343,7 +343,7 @@ ANTENNA_THREADS ?= 4
 
 .PHONY: check-antennas check-antennas-case
 check-antennas: $(ANTENNA_GDS)
-	@mkdir -p $(ANTENNA_OUT)
+	@mkdir -p $(ANTENNA_OUT) $(FLOW_OUT)/reports
 	rm -f $(ANTENNA_OUT)/strict.drc $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/antenna.log
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc

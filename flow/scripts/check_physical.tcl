@@ -4,6 +4,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/diodes.tcl
+source flow/scripts/diode_cover.tcl
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -185,12 +186,16 @@ verdict [string tolower $chip_layer] [expr {![llength $found]}] "[llength $found
 # ----------------------------------------------------------------------------
 # SRAM diodes
 # ----------------------------------------------------------------------------
-# Every SRAM input, and every gate that an SRAM output drives, has a diode
-# of its own on its net beside it (diodes.tcl)
+# Every SRAM input has a diode of its own or its net's driver beside it,
+# and every gate that an SRAM output drives a diode of its own (diodes.tcl,
+# diode_cover.tcl)
 set targets [llength [macro_diode_targets]]
-set missing [missing_macro_diodes]
+set missing [lmap entry [uncovered_macro_targets] {
+  lassign $entry kind iterm distance
+  list $kind [target_name $iterm] [[$iterm getNet] getName] $distance
+}]
 verdict sram_diodes [expr {$targets > 0 && ![llength $missing]}] \
-  "[llength $missing] of $targets pins without a diode beside them [lrange $missing 0 2]"
+  "[llength $missing] of $targets pins with neither a diode nor a driver beside them [lrange $missing 0 2]"
 
 if {$failures} {
   puts "check_physical: $failures failed"

@@ -5,6 +5,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/clock_tree.tcl
 source flow/scripts/diodes.tcl
+source flow/scripts/diode_cover.tcl
 set from $::env(ECO_FROM)
 set stage $::env(ECO_STAGE)
 set step $::env(ECO_STEP)
@@ -763,10 +764,11 @@ if {$step eq "repair"} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_util \
     -allow_setup_violations
   # A repair buffer ahead of an SRAM pin or a gate that an SRAM drives
-  # leaves that pin on a new net, which gets a diode of its own
-  set eco_diodes [macro_diodes]
+  # leaves that pin on a new net, which gets a diode unless its driver
+  # covers it (diode_cover.tcl)
+  lassign [eco_macro_diodes] eco_diodes held_diodes
   set changed [place_changed $cells]
-  report_missing_macro_diodes $out/reports/${stage}_macro_diodes_missing.txt
+  report_uncovered_macro_targets $out/reports/${stage}_macro_diodes_missing.txt
   check_dont_use $changed $eco_dont_use
   set touched [differing $pins [pin_signatures]]
   foreach name $touched {
@@ -792,7 +794,7 @@ if {$step eq "repair"} {
     file rename -force $out/reports/${stage}_drc.rpt $out/reports/${stage}_trial_drc.rpt
   }
   write_list $out/reports/${stage}_blockers.txt $blockers
-  log_summary repair [list placed [llength $changed] diodes [llength $eco_diodes] touched [llength $touched] \
+  log_summary repair [list placed [llength $changed] diodes [llength $eco_diodes] held_diodes [llength $held_diodes] touched [llength $touched] \
     trial_markers [llength $own] held_markers [expr {[llength $markers] - [llength $own]}] \
     blockers [llength $blockers]]
   close $eco_log
