@@ -11,25 +11,24 @@ Vigor-MFE integration notes
 ========
 
 Vigor-MFE is delivered as one hard block, ``vigor_mfe``, of 3,987.36 x
-2,657.34 um in IHP SG13G2. Its final netlist holds 76,385 instances
-without fill, nine of them SRAM macros. It uses Metal1 to Metal5 for
-signals and TopMetal1 for its supply straps, and leaves TopMetal2 to the
-chip.
+2,657.34 um in IHP SG13G2. Its final netlist in run release13 holds 80,114
+instances without fill, nine of them SRAM macros and 3,758 of them antenna
+diodes. It uses Metal1 to Metal5 for signals and TopMetal1 for its supply
+straps, and leaves TopMetal2 to the chip.
 
-The figures in this document are from run release12, the final layout of
+The figures in this document are from run release13, the final layout of
 the RTL with the repairs of commits 110cea6 to 3901fb3 (release restart,
 slot wait, TIME_SET hold, reset-assertion loads), which change no port.
-Release12 was built at commit e6a240d on a copy of run release10's build
-folder. Release10 had run ``make signoff`` at commit 59a9f67 on run
-release8's stages up to placement, which release8 made from an empty
-build folder at commit 3901fb3. At e6a240d, ``make gds views`` and then
-the targets of ``make signoff`` were run with the tree stage's stamp taken
-as current (``-o build/flow/stamps/6_cts``), because commit 3f26e1d changed
-only comment text in that stage's script. The run therefore began at the
-ECO stage, on release10's routed layout, and went on through the final
-layout, the views, the sign-off command and the project's own checks. The
-generated tables were written from release12's build folder. A table or
-figure that names another run says so.
+Release13 was built by ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder at commit f3b787e, with every stage of the flow from
+synthesis. The stages up to the clock tree were built once. The first
+global route of the run, run diode1, was stopped in detailed routing and
+redone with a wider diode reach. The first ECO stage, whose diodes took
+six nets over the Liberty fanout limit of eight, was redone at commit
+f3b787e. The run then went on through the final layout, the views, the
+sign-off command, the strict antenna count and the project's own checks.
+The generated tables were written from release13's build folder. A table
+or figure that names another run says so.
 
 ``make views`` writes the views of the final layout into the folder
 ``views`` of the build folder. Each is written from the final database in
@@ -81,6 +80,15 @@ the GDS, when a netlist port or cell count differs, or when the worst
 setup, hold, recovery or removal slack of the netlist, SPEF and SDC
 differs by more than 2 ps from the sign-off slack of the same layout.
 
+Every SRAM input carries an sg13g2_antennanp diode of its own on its net,
+and every gate that an SRAM output drives carries one beside it. The
+block's GDS, with the SRAM layouts, is checked by a strict antenna count
+(``make check-antennas``), a copy of the kit's antenna deck that counts a
+driver or a diode only from the metal that joins it. In run release13 the
+count marked no SRAM net and one gate input of the logic, at a cumulative
+ratio of 200.4 on Metal4 against the technology LEF's ratio of 200
+(section 8).
+
 2 Pins
 ======
 
@@ -98,7 +106,7 @@ of section 3.3, and "port" from the clock's edge at its port. In the shift
 mode every input except scan_clk has 10.0 ns over 0.0 ns and every output
 10.0 ns over 0.0 ns against scan_clk, counted from its mean arrival.
 
-.. begin generated pins table (flow/scripts/view_pins.tcl, run release12)
+.. begin generated pins table (flow/scripts/view_pins.tcl, run release13)
 
 .. table:: Signal pins
 
@@ -216,59 +224,59 @@ and corner. These figures carry no derate. The minimum of core_clk and
 scan_clk is set by the SRAM clock pins, which are scheduled early
 (section 4).
 
-.. begin generated clocks table (flow/scripts/view_pins.tcl, run release12)
+.. begin generated clocks table (flow/scripts/view_pins.tcl, run release13)
 
 .. table:: Clock insertion delay
 
    ======== ===== ====== ======== ========
    Clock    Mode  Corner Min (ns) Max (ns)
    ======== ===== ====== ======== ========
-   core_clk func  slow   0.911    2.330
-   net_clk  func  slow   0.843    1.011
-   ref_clk  func  slow   1.036    1.253
-   core_clk func  fast   0.421    1.043
-   net_clk  func  fast   0.366    0.462
-   ref_clk  func  fast   0.487    0.591
-   scan_clk shift slow   0.915    2.334
-   scan_clk shift fast   0.425    1.047
+   core_clk func  slow   0.913    2.362
+   net_clk  func  slow   0.843    1.007
+   ref_clk  func  slow   1.035    1.252
+   core_clk func  fast   0.420    1.072
+   net_clk  func  fast   0.367    0.457
+   ref_clk  func  fast   0.485    0.591
+   scan_clk shift slow   0.916    2.365
+   scan_clk shift fast   0.424    1.076
    ======== ===== ====== ======== ========
 
 .. end generated clocks table
 
 The chip balances its own taps (the MAC and the modulator) against these
 trees. The specification caps the insertion delay at 2.7 ns at the slow
-corner and the skew at 0.6 ns. The register latencies of run release12
+corner and the skew at 0.6 ns. The register latencies of run release13
 are given in the next table from the project's own clock check (``make
 check-clocks``: extracted parasitics, slow corner, with the sign-off
 capacitance factor of 1.12 and 5% OCV), with what the block leaves of the
 cap. The table above carries no derate and reads lower.
 
-.. table:: Insertion delay against the cap, slow corner, run release12
+.. table:: Insertion delay against the cap, slow corner, run release13
 
    ========== ====== ========== =========== ========== =========== ==========
    Clock      Mode   Registers  Latest (ns) Mean (ns)  Spread (ns) Left (ns)
    ========== ====== ========== =========== ========== =========== ==========
-   core_clk   func   10,646     2.491       2.218      0.494       0.209
-   net_clk    func   1,503      1.122       1.106      0.171       1.578
-   ref_clk    func   163        1.378       1.166      0.227       1.322
-   scan_clk   shift  12,312     2.566       2.280      0.522       0.134
+   core_clk   func   10,646     2.524       2.226      0.520       0.176
+   net_clk    func   1,503      1.118       1.103      0.169       1.582
+   ref_clk    func   163        1.377       1.167      0.228       1.323
+   scan_clk   shift  12,312     2.599       2.286      0.563       0.101
    ========== ====== ========== =========== ========== =========== ==========
 
 Every clock meets the cap and the 0.6 ns skew limit of section 8 of the
-specification. Of the four, scan_clk comes closest to both, with 0.134 ns
-left under the cap and a spread of 0.522 ns (2.043 to 2.566 ns), 0.078 ns
-under the limit.
+specification in run release13. Of the four, scan_clk comes closest to
+both, with 0.101 ns left under the cap and a spread of 0.563 ns (2.036 to
+2.599 ns), 0.037 ns under the limit.
 
 3.2 Port registers
 ------------------
 
 The registers on port paths are held near the mean latency of their clock,
 so that a budget counted from the mean holds at every port. The sign-off
-command measures their offsets from the mean. In run release12 the
-largest offsets at the slow corner were 0.133 ns on core_clk (76 port
-registers) and 0.147 ns on net_clk (27), against a limit of 0.5 ns. The
-one ref_clk port register lay 0.005 ns from its mean, against 1.831 ns,
-and the largest scan_clk offset in shift was 0.226 ns (124 port
+command measures their offsets from the mean. In run release13 the
+largest offsets at the slow corner were 0.147 ns on core_clk (76 port
+registers) and 0.146 ns on net_clk (27), against a limit of 0.5 ns. The
+one ref_clk port register lay 0.004 ns from its mean, against 1.831 ns,
+and the largest scan_clk offset in shift was 0.259 ns (124 port
 registers), against 1.2 ns. The mean latencies of section 3.3 come from
 the hand-off SDC of the same run.
 
@@ -281,20 +289,20 @@ registers and that of the chosen pin. Latencies are midway between early
 and late arrival, with derates, as the sign-off command measures them.
 The 1PPS input counts from the ref_clk port.
 
-.. begin generated references table (flow/scripts/view_pins.tcl, run release12)
+.. begin generated references table (flow/scripts/view_pins.tcl, run release13)
 
 .. table:: Port budget references
 
-   ======== ===== ====== ========= ======== ===========================================================
+   ======== ===== ====== ========= ======== ============================================
    Clock    Mode  Corner Mean (ns) Pin (ns) Register clock pin
-   ======== ===== ====== ========= ======== ===========================================================
-   net_clk  func  slow   1.051     1.051    u_edi_fifo.storage[5][11]$_DFFE_PP_/CLK
-   core_clk func  slow   2.111     2.111    u_tag_decoder.local_seconds[0]$_DFFE_PN0P_/CLK
-   net_clk  func  fast   0.462     0.462    u_edi_rx.queue_word[55]$_DFFE_PN0P_/CLK
-   core_clk func  fast   0.953     0.953    u_tag_decoder.horizon_raw[16]$_DFFE_PN0P_/CLK
-   scan_clk shift slow   2.171     2.171    u_local_time.set_hold[15]$_DFFE_PN0P_/CLK
-   scan_clk shift fast   0.976     0.976    u_time_interleaver.TI0.g_byte[4].read_byte[6]$_DFF_PN0_/CLK
-   ======== ===== ====== ========= ======== ===========================================================
+   ======== ===== ====== ========= ======== ============================================
+   net_clk  func  slow   1.049     1.049    u_edi_fifo.storage[5][28]$_DFFE_PP_/CLK
+   core_clk func  slow   2.119     2.119    u_release.last_seconds[11]$_DFFE_PN0P_/CLK
+   net_clk  func  fast   0.461     0.461    u_edi_rx.queue_word[24]$_DFFE_PN0P_/CLK
+   core_clk func  fast   0.956     0.956    u_encoder.u_table.fields[1409]$_DFF_P_/CLK
+   scan_clk shift slow   2.176     2.176    u_rs_decoder.erasure_list[114]$_DFF_PN0_/CLK
+   scan_clk shift fast   0.978     0.978    u_frag_store.store_pseq[21]$_DFFE_PN0P_/CLK
+   ======== ===== ====== ========= ======== ============================================
 
 .. end generated references table
 
@@ -304,25 +312,25 @@ The 1PPS input counts from the ref_clk port.
 One group is scheduled away from its clock's registers: the nine SRAM
 clock pins (FS0, FS1, RB0 to RB2 and TI0 to TI3, pin A_CLK) on core_clk.
 It is listed in the next table with its figures from the own clock check
-of run release12 at the slow corner.
+of run release13 at the slow corner.
 
-.. table:: Skew schedule, run release12
+.. table:: Skew schedule, run release13
 
    ============ ============ ============= ============== ===================
    Group        Offset (ns)  Tolerance     Target (ns)    Achieved (ns)
    ============ ============ ============= ============== ===================
-   macros       -1.15        0.15 ns       1.068          1.004 to 1.141
+   macros       -1.15        0.15 ns       1.076          1.005 to 1.142
    ============ ============ ============= ============== ===================
 
-The offset counts from the mean latency of the core_clk registers (2.218
-ns). The latest macro pin lies 0.073 ns after the target, inside the
-tolerance. The macros' data, mask, address and enable pins need 1.05 to 1.11 ns
-of hold at the slow corner, and the early clock removes most hold repair
-on them and gives each read about 1 ns more. The schedule lies wholly
-inside the block. The chip must not add delay between the core_clk port
-and the block, nor retime the block's tree, beyond what it applies to
-every core_clk sink equally, and it must not put a clock gate or a mux of
-its own on only part of the block's tree.
+The offset counts from the mean latency of the core_clk registers (2.226
+ns in run release13). The macro pins lie from 0.071 ns before to 0.066 ns
+after the target, inside the tolerance. The macros' data, mask, address
+and enable pins need 1.05 to 1.11 ns of hold at the slow corner, and the
+early clock removes most hold repair on them and gives each read about 1
+ns more. The schedule lies wholly inside the block. The chip must not add
+delay between the core_clk port and the block, nor retime the block's
+tree, beyond what it applies to every core_clk sink equally, and it must
+not put a clock gate or a mux of its own on only part of the block's tree.
 
 5 Power
 =======
@@ -349,8 +357,8 @@ block's supply pins. Their geometry is given in the next table.
 The chip joins the straps from TopMetal2 with TopVia2. The block draws no
 shape on TopMetal2, and the chip's TopMetal2 lines must keep the kit's
 spacing among themselves. The specification allows 3% of static drop on
-each rail for the chip as a whole. In run release12 the sign-off IR
-check gave 0.113% on VDD and 0.100% on VSS, with every strap fed, and the
+each rail for the chip as a whole. In run release13 the sign-off IR
+check gave 0.112% on VDD and 0.099% on VSS, with every strap fed, and the
 power check gave 55.0 mW on the workload at the typical corner. The rest
 of the 3% is left to the chip's grid and bumps. The block's result holds
 only if the chip feeds every strap.
@@ -403,11 +411,11 @@ is held released, and every clock gate is open.
    ======== =========== ========= =============================================
 
 The block has eight scan chains, each on one functional tree, as given in
-the next table from the scan report of run release12. Chain n runs from
+the next table from the scan report of run release13. Chain n runs from
 scan_in[n] to scan_out[n], and a shift takes 1,789 scan_clk cycles, the
 longest chain.
 
-.. table:: Scan chains, run release12
+.. table:: Scan chains, run release13
 
    ====== =========== ======== ===========================
    Chain  Tree        Length   Ports
@@ -439,12 +447,17 @@ SRAM, not the arrays.
 8 Known misses
 ==============
 
-None. The sign-off command passed every check in run release12, and every
-one of the project's own checks passed on the same layout.
+The sign-off command passed every check in run release13 (29 passed),
+and the project's own clock, scan, four-state reset and view checks
+passed on the same layout. The one miss is the strict antenna count of
+section 1, which marked two gates, both of input B of cell _066279_
+(sg13g2_nand3_1, net _009292_), at a cumulative ratio of 200.4 on Metal4
+against the technology LEF's ratio of 200. The sign-off command's antenna check
+found no net over its rule on the same layout.
 
-Setup and hold pass in both modes at every corner (setup +0.081 ns at the
-slow corner, hold +0.081 ns in func and in shift at the fast corner), as
-do all recovery and removal checks. The clock figures are measured with
-the sign-off capacitance factor of 1.12 at the slow corner. A chip that
-balances its own taps against these trees must allow for the latencies of
-section 3.1.
+Setup and hold pass in both modes at every corner in run release13 (setup
++0.719 ns at the slow corner, hold +0.086 ns in func and +0.083 ns in
+shift at the fast corner), as do all recovery and removal checks. The
+clock figures are measured with the sign-off capacitance factor of 1.12 at
+the slow corner. A chip that balances its own taps against these trees
+must allow for the latencies of section 3.1.

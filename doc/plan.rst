@@ -410,6 +410,29 @@ antenna step with no marker, antenna or open, setup +0.453 ns and fast hold +0.0
 (runs/ant1.rst). On release7's build the stage takes none of this and
 gives release7's layout byte for byte (run repro10).
 
+Sign-off's antenna check reads an SRAM pin only through the LEF's
+antenna values. The strict antenna count (``make check-antennas``) runs a
+copy of the kit's antenna deck, made at run time, that counts a driver or
+diode only from the metal that joins it, over the whole GDS with the SRAM
+layouts, so it also sees the metal and gates inside the SRAMs. An SRAM's
+own wiring takes up to 41% of the technology LEF's cumulative ratio of
+200. Any gate at or over the ratio fails the count.
+
+The global-route stage therefore gives every SRAM input a diode of its
+own, in one of the first three rows outside the halo straight out from the
+pin, and every gate on a net that an SRAM output drives a diode beside the
+gate. It adds them before the route and again ahead of antenna repair,
+where a repair buffer has moved a pin to a new net. A diode counts as
+beside an SRAM pin within the halo plus 90 um of the pin, and beside a
+gate within 60 um. The ECO repair step adds a diode only where a pin has
+neither a diode nor its net's driver within that reach, since the count
+takes a driver's output diffusion like a diode's, and never where the
+diode would take the net over the fanout limit of 8. ``make check-clocks``
+(check_physical) fails on a pin left uncovered. In run release13 the
+global-route stage added 3,164 diodes and then 416 (19,487 um2 in all),
+the ECO added none, and the strict count marked no SRAM net and one input
+of a logic gate, at 200.4 on Metal4.
+
 Slew and capacitance are repaired at global route with margins of 60% on
 the global-route estimate, which carries the sign-off factors. ``make
 repair-margins`` measures what the margin must cover on a routed build:
@@ -635,7 +658,7 @@ ECO's nets. In run release7 nine branches moved, with estimated gains of
 tree. The routed core_clk registers went from 2.003 to 2.710 ns ahead of
 the ECO to 1.999 to 2.558 ns after it, and the padding found no leaf under
 its floor. In run release12 the latest register read 2.508 ns ahead of the
-ECO, so no branch moved.
+ECO, and in run release13 2.542 ns, so no branch moved.
 
 8.1 Shift clocking
 ------------------

@@ -59,6 +59,8 @@ Area is the standard-cell area of the stage's database.
    release10 59a9f67   route, ECO +0.076/+1.673  0/0             +0.080    0         0      1.61
    release11 cc0d0c8   GDS, ECO   +0.095 (all)   0               +0.049    0         0      1.61
    release12 e6a240d   GDS, ECO   +0.081 (all)   0               +0.081    0         0      1.61
+   diode1    d2d89c7   global rt. -0.017/+0.576  -0.017/0        +0.389    0         n/a    n/a
+   release13 f3b787e   GDS, ECO   +0.719 (all)   0               +0.083    0         0      1.64
    ========= ========= ========== ============== =============== ========= ========= ====== ============
 
 Records of the runs that decided something are in this folder, one file a
@@ -160,3 +162,11 @@ release10's build folder at e6a240d, which reran the ECO stage without
 moves of late branches and the final stage with cuts at the minimum
 spacing moved apart (runs/release12.rst): SIGNOFF PASS with 28 checks,
 and every own check passes. Its slack is the sign-off command's.
+diode1 is the first global route with diodes at the SRAM pins, at
+d2d89c7, from the tree stage that release13 went on with; it left 48 pins
+or gates without a diode in reach and was stopped in detailed routing.
+release13 is make signoff from an empty build folder at f3b787e, with
+its global route redone at 6d78b78 and its ECO stage redone at f3b787e
+(runs/release13.rst): SIGNOFF PASS with 29 checks, every own clock,
+layout, scan and view check passes, and the strict antenna count fails on
+one logic input at 200.4. Its slack is the sign-off command's.

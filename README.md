@@ -9,32 +9,56 @@ sends the CIF to the OFDM modulator on a 32-bit valid/ready port. It is one
 flat block in IHP SG13G2 at 86.016 MHz with nine SRAM macros, four clocks and
 two modes (func, shift), with full scan and clock gating.
 
-![Final layout of run release12](runs/final.png)
+![Final layout of run release13](runs/final.png)
 
-The picture is the final layout of run release12 without its fill cells:
+The picture is the final layout of run release13 without its fill cells:
 the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: signed off (run release12, SIGNOFF PASS).** Release12 is the
-final layout of the RTL with the repairs of the release unit, the TAG
-decoder, local time and the CDC FIFO (section "Changes since release7"),
-made at commit e6a240d from release10's routed layout on the frozen
-outline. The sign-off command passed all 28 checks and every own check
-passed. `signoff run --release` was not run on it, and the open items in
-signoff/pending (UEP profiles, mutant survivor 15) stand as before.
+**Status: not signed off at every target (run release13, SIGNOFF PASS).** Release13 is
+the layout of the same RTL as release12 with a diode at every SRAM input
+and at every gate that an SRAM drives, built by `make signoff` from an
+empty build folder at commit f3b787e. The sign-off command passed all 29
+checks, and every own check passed except one. The strict antenna count
+on its GDS, which sign-off does not make, marks one input of one logic
+gate at a ratio of 200.4 against 200 (section "Run release13"), so the
+layout is not signed off at every target. `signoff run --release` was not
+run, and the open items in signoff/pending (UEP profiles, mutant survivor
+15, the strict antenna count) stand.
 
-## Run release12
+## Run release13
 
 | Item | Value |
 |---|---|
-| Commit | e6a240d; later commits change records and documents only |
-| Build folder | run release10's (make signoff at 59a9f67 from release8's placement, stopped in the ECO stage's antenna step), copied |
-| Run | `make gds views`, then `make signoff-run SIGNOFF_FLAGS=--record`, `check-clocks`, `check-scan SCAN_NETLIST=build/flow/9_final.v`, `xcheck` and `check-views`, each make call with `-o build/flow/stamps/6_cts` (commit 3f26e1d changed only comment text in flow/scripts/cts.tcl); make reran the ECO and final stages. The worktree stood at 89d7159 when make started and was moved to e6a240d, which changes only flow/scripts/final.tcl, before the final stage (runs/release12.rst) |
-| Reproduction | run repro12, `make -o build/flow/stamps/6_cts final` at e6a240d on another copy of release10's folder, gave the same 8_eco.def, 9_final.def and 9_final.v byte for byte |
-| Verdict | SIGNOFF PASS: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record |
-| Own checks | check-clocks (insertion, skew, schedule, utilization 55.21%, hold buffers 4.21%, TopMetal2), check-scan, xcheck and check-views pass |
-| `signoff run --release` | not run: a whole sign-off run (about 2.2 hours) did not fit the session |
+| Commit | f3b787e; later commits change records, documents and the check scripts' reporting only |
+| Build folder | empty; `make cts` at 623b9ae (the stages up to the tree are the same at f3b787e), then `make signoff SIGNOFF_FLAGS=--record` |
+| Run | The run's first global route (run diode1, commit d2d89c7) left 48 SRAM pins or gates whose nearest free diode lay beyond the reach of the time (85 to 112.5 um from the pin) and was stopped in detailed routing. Global route and routing were redone at 6d78b78. Its first ECO (commit 6d78b78) left six bit-mask nets over the fanout limit and was stopped in the views. The ECO, final stage, views and sign-off were redone at f3b787e (runs/release13.rst) |
+| Verdict | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record |
+| Own checks | check-clocks (insertion, skew, schedule, utilization 55.42%, hold buffers 4.17%, TopMetal2, SRAM diodes), check-scan, xcheck and check-views pass; check-antennas fails (next row), so `make signoff` ends with an error |
+| Strict antenna count | FAIL: one input (B of nand3 _066279_, net _009292_, its NMOS and PMOS gates) at a cumulative Metal4 ratio of 200.4 against 200. No SRAM net is marked. |
+| `signoff run --release` | not run: a whole sign-off run (about 2.2 hours) did not fit the session after this one |
+
+## Changes since release12
+
+- Every SRAM input has a diode of its own on its net just outside the
+  halo, and every gate on a net that an SRAM output drives has one beside
+  it (commits d2d89c7 to f3b787e, specification section 6). Release12's
+  GDS broke the technology LEF's cumulative antenna ratio on three nets
+  into the time interleaver's SRAMs (TI0 A_ADDR[10] at 248 on Metal3,
+  TI1 A_ADDR[4] and A_ADDR[5] at 228 and 223 on Metal4), counted with the
+  metal and gates inside the SRAMs, which sign-off's antenna check does not
+  see. In release13 the global-route stage added 3,164 diodes before the
+  route and 416 ahead of antenna repair (19,487 um2 in all), and the ECO
+  added none.
+- `make check-antennas` makes the strict antenna count on the GDS with a
+  run-time copy of the kit's antenna deck that counts a driver or diode
+  only from the metal that joins it, and fails on any gate at or over the
+  ratio. `make signoff` runs it beside the sign-off command, and `make
+  ci` runs it on a layout made to break the ratio, where it must fail.
+- check_physical (`make check-clocks`) fails on an SRAM pin with neither a
+  diode nor its net's driver within reach, or a gate that an SRAM drives
+  without a diode. It failed on the placed database (1,076 of 3,164).
 
 ## Changes since release7
 
@@ -115,6 +139,14 @@ global route.
 
 Weaknesses that remain, each with what limits it:
 
+- The strict antenna count marks logic nets that check_antennas passes
+  just under the ratio: in release13 one input at 200.4 on Metal4, which
+  check_antennas reads at 199.81. After detailed routing the flow gives
+  diodes only to nets over the ratio, with no margin, and no flow step
+  reads the strict count's markers.
+- The SRAM diodes sit 40 to 130 um from their pins, outside the halo, and
+  a diode counts only if the route joins it to the pin below the metal
+  that carries the long wire. The strict count is the check of that.
 - Setup holds for this layout, not for every layout of this flow. Run
   route11 missed setup by 0.366 ns on the path from u_tag_decoder.first to
   the release buffer's write data, where one-strength NOR gates drove long
@@ -132,8 +164,9 @@ Weaknesses that remain, each with what limits it:
 - The final stage moves only Via1 cuts that sit on a cell's Metal1 pin
   with room to move. Any other pair of cuts within 0.22 um stops the
   stage. The detailed router does not avoid such pairs.
-- Setup slack in release12 is +0.081 ns (u_time_interleaver.run_cu[0] to
-  TI0.req), against +0.550 ns in release7.
+- Setup slack came out at +0.081 ns in release12 and +0.719 ns in
+  release13 on the same RTL. The path to TI0.req that bound release12
+  depends on the layout.
 - The ECO stage's antenna step routes its nets among held wires, with no
   round that releases held nets named in its markers.
 - UEP profiles are not coded, since the profile table of ETSI EN 300 401
@@ -141,6 +174,13 @@ Weaknesses that remain, each with what limits it:
   223 s that the bench budget leaves out.
 
 ## Earlier runs
+
+Run release12 (runs/release12.rst) was `make gds views` and the targets of
+`make signoff` at commit e6a240d on a copy of release10's build folder:
+SIGNOFF PASS with 28 checks, setup +0.081 ns, and every own check passed.
+Its GDS broke the antenna ratio on three nets into the time interleaver's
+SRAMs, counted with the SRAMs' own metal and gates, which sign-off does
+not see. Release13 replaces it.
 
 Run release11 (runs/release11.rst) finished release10's ECO stage at
 commit cc0d0c8, with the moves of late branches, and gave SIGNOFF FAIL on
@@ -207,8 +247,8 @@ commits 110cea6 to 3901fb3 changed no port and took the placement from
 |---|---|
 | Die | 3,987.36 x 2,657.34 um (10,595,800 um2, the outline goal) |
 | Core | 3,917.28 x 2,581.74 um |
-| Placed utilization | 52.77% (release8's placement, which release10, release11 and release12 reused) |
-| Placed cells | 66,910 (release8 and release10), 1,041 of them tie cells |
+| Placed utilization | 52.77% (release13's placement, built from an empty folder; release8's was the same figure) |
+| Placed cells | 66,910 (release8, release10 and release13), 1,041 of them tie cells |
 
 The 32,000 cells of the requirements were an estimate. The breakdown by unit
 and by stage is in the specification (section 7) and comes
@@ -216,9 +256,9 @@ from `make size-report`.
 
 ## Targets
 
-Each figure names its run. Rows that name release12 are from the signed-off
-final layout of the repaired RTL. Rows that name another run give a figure
-that release12 does not measure again.
+Each figure names its run. Rows that name release13 are from its final
+layout. Rows that name another run give a figure that release13 does not
+measure again.
 `signoff` is the sign-off command installed on the machine; only its
 SIGNOFF PASS counts as signed off. Own checks are the
 project's scripts for what the command does not measure, run by `make
@@ -226,38 +266,40 @@ signoff` on the same layout.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, slow corner | >= 0 | +0.081 ns at worst; every mode and corner meets | release12 (signoff slack) | met |
-| Hold, fast corner | >= 0 | +0.081 ns at worst | release12 (signoff slack) | met |
-| Recovery and removal | >= 0 | met in both modes, removal +0.375 ns at worst (shift, fast) | release12 (signoff slack) | met |
-| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release12 (signoff sdc) | met |
-| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.147 ns (limit 0.5) | release12 (signoff sdc, clocks) | met |
-| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.133 ns (limit 0.5) | release12 (signoff sdc, clocks) | met |
-| 1PPS input delay | 30 ns | in the SDC | release12 (signoff sdc) | met |
-| Clock slew | Liberty's and 150 ps at the typical corner | 136.4 ps at worst over 12,312 register clock pins (u_reply_fifo.storage[1][3]) | release12 (signoff clocks) | met |
-| Insertion delay | <= 2.7 ns | core_clk 2.491, net_clk 1.122, ref_clk 1.378, scan_clk 2.566 ns (slow corner with the sign-off factor) | release12 (own check-clocks) | met |
-| Skew outside the schedule | <= 0.6 ns | core_clk 0.494 (1.997 to 2.491), scan_clk 0.522 (2.043 to 2.566), net_clk 0.171, ref_clk 0.227 ns | release12 (own check-clocks) | met |
-| Skew schedule groups | within 150 ps | macro group 1.004 to 1.141 ns against 1.068, 0.073 ns late at worst | release12 (own check-clocks) | met |
-| Hold buffers | < 10% of cell area | 4.21% (4,163 cells, port delay cells included) | release12 (own check-clocks) | met |
-| Static IR drop | <= 3% a rail | 0.113% VDD, 0.100% VSS | release12 (signoff ir) | met |
-| TopMetal2 unused | no shape | 0 shapes | release12 (own check-physical) | met |
-| Slew, capacitance, fanout | Liberty's | 0 misses | release12 (signoff electrical) | met |
-| Antennas | no violation | 0 nets | release12 (signoff antenna) | met |
-| LVS | no open, short or port miss | 0 opens, 0 shorts, 11 of 11 items | release12 (signoff lvs) | met |
-| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 7,896 s); density not run | release12 (signoff drc) | met |
-| Release latency | <= 5 core cycles | 4 cycles | release12 (signoff bench, goals) | met |
-| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release12 (signoff goals) | met |
+| Setup, slow corner | >= 0 | +0.719 ns at worst (u_tag_decoder.first to RB0 write data); every mode and corner meets | release13 (signoff slack) | met |
+| Hold, fast corner | >= 0 | +0.083 ns at worst (shift), +0.086 ns (func) | release13 (signoff slack) | met |
+| Recovery and removal | >= 0 | met in both modes, removal +0.372 ns at worst (shift, fast) | release13 (signoff slack) | met |
+| Setup uncertainty 3%, hold 50 ps, OCV 5% | in the SDC | sdc check passes | release13 (signoff sdc) | met |
+| EDI and return stream budget | 3.6 ns in and out | in the SDC; net_clk port-register skew 0.146 ns (limit 0.5) | release13 (signoff sdc, clocks) | met |
+| CIF budget | 4.6 ns, 40% | in the SDC; core_clk port-register skew 0.147 ns (limit 0.5) | release13 (signoff sdc, clocks) | met |
+| 1PPS input delay | 30 ns | in the SDC | release13 (signoff sdc) | met |
+| Clock slew | Liberty's and 150 ps at the typical corner | 140.0 ps at worst over 12,312 register clock pins (u_reply_fifo.storage[1][3]) | release13 (signoff clocks) | met |
+| Insertion delay | <= 2.7 ns | core_clk 2.524, net_clk 1.118, ref_clk 1.377, scan_clk 2.599 ns (slow corner with the sign-off factor) | release13 (own check-clocks) | met |
+| Skew outside the schedule | <= 0.6 ns | core_clk 0.520 (2.004 to 2.524), scan_clk 0.563 (2.036 to 2.599), net_clk 0.169, ref_clk 0.228 ns | release13 (own check-clocks) | met |
+| Skew schedule groups | within 150 ps | macro group 1.005 to 1.142 ns against 1.076, 0.071 ns early at worst | release13 (own check-clocks) | met |
+| Hold buffers | < 10% of cell area | 4.17% (4,173 cells, port delay cells included) | release13 (own check-clocks) | met |
+| Static IR drop | <= 3% a rail | 0.112% VDD, 0.099% VSS | release13 (signoff ir) | met |
+| TopMetal2 unused | no shape | 0 shapes | release13 (own check-physical) | met |
+| Slew, capacitance, fanout | Liberty's | 0 misses | release13 (signoff electrical) | met |
+| Antennas | no violation | 0 nets | release13 (signoff antenna) | met |
+| Antennas counted on the GDS with the SRAM layouts | no gate at or over the technology LEF's ratio of 200 | one input at 200.4 on Metal4 (B of nand3 _066279_, net _009292_); no SRAM net | release13 (own check-antennas) | missed, open in signoff/pending |
+| Diodes at the SRAMs | every SRAM input and every gate that an SRAM drives | 0 of 3,164 uncovered; 3,580 diodes from the global-route stage | release13 (own check-physical) | met |
+| LVS | no open, short or port miss | 0 opens, 0 shorts, 11 of 11 items | release13 (signoff lvs) | met |
+| DRC | no marker, main and extra rules | 0 markers, main and extra rules (3 of 3 items, 3,506 s); density not run | release13 (signoff drc) | met |
+| Release latency | <= 5 core cycles | 4 cycles | release13 (signoff bench, goals) | met |
+| Codeword recovery, 48 erasures | <= 24,000 / LANES cycles | 7,939 at LANES 2 (limit 12,000) | release13 (signoff goals) | met |
 | Frame coding time | no longer than before the repairs | 5,659 cycles, the workload's longest frame from release time to last CIF word, equal on the RTL before the repairs (6f53e65) | bench workload (FIGURE frame_cycles) at 948f084 | met |
 | TIME_SET timing | no pps edge under 1 us applies it | earliest edge that loads it 1,499 ns after the request, latest left pending 1,425 ns; every edge from 2 us loads it | bench config run at 029740b | met |
-| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release12 (signoff goals) | met |
-| Starting utilization | 52% | 52.77% placed, 55.21% final | release12 (own check-physical; release8's placement) | met |
-| Placed cells | about 32,000 (estimate) | 66,910 placed, 1,041 of them tie cells; 76,376 standard cells in the final layout, fill left out | release12 (release8's placement; final) | over the estimate |
-| Coverage | 90% lines and branches | 96.7% of lines, 96.0% of branches | release12 (signoff coverage) | met |
-| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release12 (signoff mutants) | met |
-| Scan chains | eight, one tree each | eight chains flush, 3,770 shift cycles | release12 (own check-scan on the final netlist) | met |
-| Four-state reset | no unknown control output | passes | release12 (make xcheck) | met |
-| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release12 (signoff bench) | met |
-| Views read back | equal to sign-off | every item passes (abstract against the GDS, slack equal to sign-off, model arcs faster at fast) | release12 (own check-views) | met |
-| Power | figure | 55.0 mW (workload, typical corner) | release12 (signoff power) | recorded |
+| Outline | die at most 10,595,800 um2 | 10,595,771 um2 | release13 (signoff goals) | met |
+| Starting utilization | 52% | 52.77% placed, 55.42% final | release13 (own check-physical) | met |
+| Placed cells | about 32,000 (estimate) | 66,910 placed, 1,041 of them tie cells; 80,105 standard cells in the final layout, fill left out, 3,758 of them diodes | release13 (placement; final) | over the estimate |
+| Coverage | 90% lines and branches | 96.7% of lines, 96.0% of branches | release13 (signoff coverage) | met |
+| Mutants | as the command sets | 96.7% and 95.0%, both bars met; survivors 15 (test outside the bench budget) and 96 (proved redundant) | release13 (signoff mutants) | met |
+| Scan chains | eight, one tree each | eight chains flush, 3,770 shift cycles | release13 (own check-scan on the final netlist) | met |
+| Four-state reset | no unknown control output | passes | release13 (make xcheck) | met |
+| Interleaving by sub-channel | review finding 20 | case move passes (it failed on the RTL before commit 89c988c) | release13 (signoff bench) | met |
+| Views read back | equal to sign-off | every item passes (abstract against the GDS, slack equal to sign-off, model arcs faster at fast) | release13 (own check-views) | met |
+| Power | figure | 55.0 mW (workload, typical corner) | release13 (signoff power) | recorded |
 
 ## Using the repository
 
@@ -265,9 +307,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's self-test, checks that the committed cases equal a fresh generation,
 runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
+strict antenna count on a layout made to break it (it must fail there), the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 22 minutes on a clean clone with an empty HOME
-(commit e6a240d, 7 of 7 passed), with a sign-off run sharing the machine.
+placed database. It took 10.5 minutes on a clean clone with an empty HOME
+(commit 6d78b78, 8 of 8 passed), with a flow run sharing the machine.
 
 Other targets, by stage of work:
 
@@ -281,7 +324,9 @@ Other targets, by stage of work:
 | `make cts groute route eco final gds views` | Clock tree, routing, ECO, cut spacing and fill, GDS and the hand-off views |
 | `make eco` | Moves of late clock branches (only where the latest register lies above 2.6 ns), padding of early ones and repair on extracted parasitics after routing, ahead of the final stage; diodes on the nets that its route leaves over the antenna ratio |
 | `make ci-place` | Flow through placement with its checks |
-| `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization and TopMetal2 on the final database |
+| `make check-clocks` | Insertion delay, skew, skew schedule, hold buffers, utilization, TopMetal2 and the SRAM diodes on the final database |
+| `make check-antennas` | Strict antenna count on build/flow/9_final.gds with the SRAM layouts, by a run-time copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it (about half an hour or more) |
+| `make check-antennas-case` | The same check on a layout made to break the ratio, where it must fail |
 | `make check-scan` | Flushes a pattern through every scan chain of the netlist |
 | `make repair-margins` | Global-route estimate against extraction, net by net, and the repair margin that this gives (`MARGIN_SIGNOFF=` a sign-off folder also compares the flow's extraction with its parasitics) |
 | `make check-views` | Reads the views back and compares them with the sign-off slack |
@@ -289,10 +334,10 @@ Other targets, by stage of work:
 | `make image image-final` | Pictures of the placed and the final layout |
 | `make integration-tables` | Rewrites the generated tables of doc/integration.rst |
 | `make signoff-run` | The whole sign-off run on build/flow (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make signoff` | Every stage to GDS and views, the sign-off run, the views read back and the own checks |
+| `make signoff` | Every stage to GDS and views, the sign-off run with the strict antenna count beside it, the views read back and the own checks |
 
 A whole sign-off run includes the kit's extra DRC rules, which run on one
-core; in run release12 the drc check took 7,896 s and ended last. The density rules are not run for the block.
+core; in run release13 the drc check took 3,506 s and ended last. The density rules are not run for the block.
 They judge metal
 and active density over windows of the whole die after fill, and the block
 carries no fill shapes of its own: the chip fills after assembly, over the
