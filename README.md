@@ -16,8 +16,8 @@ the north row RB0, RB1, TI0, TI1, the south row RB2, TI2, TI3, the fragment
 stores FS0 over FS1 in the channel, and the net domain fenced beside the
 west pins.
 
-**Status: not signed off at every target (run release13, SIGNOFF PASS).** Release13 is
-the layout of the same RTL as release12 with a diode at every SRAM input
+**Status: not signed off at every target (run release13, SIGNOFF PASS).**
+Release13 is the layout of the same RTL as release12 with a diode at every SRAM input
 and at every gate that an SRAM drives, built by `make signoff` from an
 empty build folder at commit f3b787e. The sign-off command passed all 29
 checks, and every own check passed except one. The strict antenna count
@@ -31,13 +31,13 @@ run, and the open items in signoff/pending (UEP profiles, mutant survivor
 
 | Item | Value |
 |---|---|
-| Commit | f3b787e; later commits change records, documents and the check scripts' reporting only |
+| Commit | f3b787e; later commits change records and documents only |
 | Build folder | empty; `make cts` at 623b9ae (the stages up to the tree are the same at f3b787e), then `make signoff SIGNOFF_FLAGS=--record` |
-| Run | The run's first global route (run diode1, commit d2d89c7) left 48 SRAM pins or gates whose nearest free diode lay beyond the reach of the time (85 to 112.5 um from the pin) and was stopped in detailed routing. Global route and routing were redone at 6d78b78. Its first ECO (commit 6d78b78) left six bit-mask nets over the fanout limit and was stopped in the views. The ECO, final stage, views and sign-off were redone at f3b787e (runs/release13.rst) |
+| Run | The run's first global route (run diode1, commit d2d89c7) left 48 SRAM pins or gates whose nearest free diode lay beyond the reach then set (85 to 112.5 um from the pin) and was stopped in detailed routing. Global route and routing were redone at 6d78b78. Its first ECO (commit 6d78b78) left six bit-mask nets over the fanout limit and was stopped in the views. The ECO, final stage, views and sign-off were redone at f3b787e (runs/release13.rst) |
 | Verdict | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record |
 | Own checks | check-clocks (insertion, skew, schedule, utilization 55.42%, hold buffers 4.17%, TopMetal2, SRAM diodes), check-scan, xcheck and check-views pass; check-antennas fails (next row), so `make signoff` ends with an error |
 | Strict antenna count | FAIL: one input (B of nand3 _066279_, net _009292_, its NMOS and PMOS gates) at a cumulative Metal4 ratio of 200.4 against 200. No SRAM net is marked. |
-| `signoff run --release` | not run: a whole sign-off run (about 2.2 hours) did not fit the session after this one |
+| `signoff run --release` | not run: it counts the open items of signoff/pending as failures, and three stand |
 
 ## Changes since release12
 
@@ -309,8 +309,8 @@ runs `signoff run --only lock,design,bench,mutants,coverage`, the four-state
 reset check in Icarus, the induction proofs of the two redundant mutants, the
 strict antenna count on a layout made to break it (it must fail there), the
 flow through placement with its own checks, and `signoff run --early` on the
-placed database. It took 10.5 minutes on a clean clone with an empty HOME
-(commit 6d78b78, 8 of 8 passed), with a flow run sharing the machine.
+placed database. It took 9.8 minutes on a clean clone with an empty HOME
+(commit c43cb4e, 8 of 8 passed).
 
 Other targets, by stage of work:
 
